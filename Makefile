@@ -16,10 +16,12 @@ SRAMS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 MACRO_DIR = build/$(TOP)/macros
 ECO_RESULTS = build/$(PARTITION)/results/sky130hd/$(PARTITION)/eco
+TOP_ECO_RESULTS = build/$(TOP)/results/sky130hd/$(TOP)/eco
+SRAM_LIBS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lib)
 PARTITION_VIEWS = $(MACRO_DIR)/$(PARTITION).lef $(foreach corner,slow typical fast,$(MACRO_DIR)/$(PARTITION)_$(corner).lib)
 SRAM_VIEWS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lef $(MACRO_DIR)/$(sram).lib)
 
-.PHONY: all ci-flow views pictures clean-flow eco-$(PARTITION)
+.PHONY: all ci-flow views pictures clean-flow eco-$(PARTITION) eco-$(TOP)
 all: place-$(TOP)
 
 # flow stages, each from the database of the one before
@@ -52,19 +54,36 @@ $(call results,$(PARTITION))/6_final.odb:
 
 views: $(PARTITION_VIEWS) $(SRAM_VIEWS)
 
-# repairs on the routed partition, as a flow variant of its own
+# repairs on the routed levels, each as a flow variant of its own
 eco-$(PARTITION): $(ECO_RESULTS)/6_final.odb
+eco-$(TOP): $(TOP_ECO_RESULTS)/6_final.odb
 
-$(ECO_RESULTS)/6_final.odb: $(call results,$(PARTITION))/6_final.odb flow/scripts/eco_channel_group.tcl
+$(ECO_RESULTS)/6_final.odb: $(call results,$(PARTITION))/6_final.odb flow/scripts/eco.tcl flow/scripts/eco_channel_group.tcl
 	mkdir -p $(ECO_RESULTS)
+	@# rst_n and ts[26] are routed again, since their first route closed a met3 loop whose hole breaks m3.7
 	for corner in slow fast; do \
 		REPORT_CORNER=$$corner REPORT_DB=$< REPORT_SDC=constraints/$(PARTITION)/flow.sdc FLOW_HOME=$(FLOW_HOME) \
 			openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/report_channel_group.tcl \
 			> build/$(PARTITION)/report_route_$$corner.log 2>&1; \
 	done
 	ECO_DB=$< ECO_DIR=$(ECO_RESULTS) LEMHI_SDC=constraints/$(PARTITION)/flow.sdc FLOW_HOME=$(FLOW_HOME) \
-		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco_channel_group.tcl > build/$(PARTITION)/eco.log 2>&1
+		ECO_TOP_LAYER=met4 ECO_EDITS_TCL=flow/scripts/eco_channel_group.tcl ECO_REROUTE_NETS="rst_n ts\[26\]" \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco.tcl > build/$(PARTITION)/eco.log 2>&1
 	$(call orfs,$(PARTITION)) FLOW_VARIANT=eco do-6_report do-gds
+
+# The top's ECO mends the slew and load that routing and the antenna diodes
+# added on the long SRAM nets, and what timing it finds short.
+$(TOP_ECO_RESULTS)/6_final.odb: $(call results,$(TOP))/6_final.odb flow/scripts/eco.tcl flow/scripts/extract_level.tcl
+	mkdir -p $(TOP_ECO_RESULTS)
+	for corner in slow fast; do \
+		EXTRACT_CORNER=$$corner EXTRACT_DB=$< openroad -exit -no_init -threads $(NUM_CORES) \
+			flow/scripts/extract_level.tcl > build/$(TOP)/extract_$$corner.log 2>&1 || exit 1; \
+	done
+	ECO_DB=$< ECO_DIR=$(TOP_ECO_RESULTS) LEMHI_SDC=constraints/$(TOP)/flow.sdc FLOW_HOME=$(FLOW_HOME) \
+		ECO_TOP_LAYER=met5 ECO_SLOW_LIBS="$(abspath $(MACRO_DIR)/$(PARTITION)_slow.lib $(SRAM_LIBS))" \
+		ECO_FAST_LIBS="$(abspath $(MACRO_DIR)/$(PARTITION)_fast.lib $(SRAM_LIBS))" \
+		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco.tcl > build/$(TOP)/eco.log 2>&1
+	$(call orfs,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
 
 # layout pictures of the placed levels and the routed partition
 pictures: build/$(PARTITION)/placed.png build/$(TOP)/placed.png build/$(PARTITION)/routed.png

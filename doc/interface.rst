@@ -711,6 +711,11 @@ Writes to read-only registers are ignored.
      - RO
      - 0
      - Packets dropped at a full relay buffer, 16 bits
+   * - 0x22, 0x23
+     - HIT_WRITES
+     - RO
+     - 0
+     - Hit packets written into the hit FIFO, 16 bits
 
 .. list-table:: Group registers (group-local address)
    :header-rows: 1
@@ -768,7 +773,10 @@ same cycle. A read of any counter's odd address returns that holding register,
 which all counters share, so a counter is read low byte first. A write to the
 low byte clears the counter, and a write to the high byte is ignored. RX_ERR
 counts framing, parity, reserved-bit and queue-full drops. TX_DROP and
-RELAY_DROP count the drops described under Forwarding rules.
+RELAY_DROP count the drops described under Forwarding rules. HIT_WRITES lets
+the system, and the testbench, measure the FIFO's write rate from outside the
+block. Two reads of its low byte while hits wait in the groups give the hits
+written per cycle between them.
 
 
 Hit FIFO

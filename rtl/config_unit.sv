@@ -21,6 +21,7 @@ module config_unit (
   input  logic [3:0]  rx_error_inc,
   input  logic [3:0]  tx_drop_inc,
   input  logic        relay_drop_inc,
+  input  logic        hit_write_inc,
   output logic [3:0]  grp_sel,
   output logic        grp_write,
   output logic        grp_read,
@@ -36,7 +37,7 @@ module config_unit (
   localparam logic [2:0] BUILD = 3'd3;
   localparam logic [2:0] REPLY = 3'd4;
 
-  localparam int COUNTERS = 9;
+  localparam int COUNTERS = 10;
 
   logic                      id_latched;
   logic [2:0]                state;
@@ -65,6 +66,7 @@ module config_unit (
   logic [31:0]               group_data;
   logic [3:0]                group_valid;
   logic [62:0]               reply_body;
+  logic [63:2]               reply_held;
 
   // The ID follows the straps during reset and keeps the value of the first edge after it.
   always_ff @(posedge clk or negedge rst_n) begin
@@ -203,7 +205,7 @@ module config_unit (
   end
 
   // saturating counters
-  assign increment = {relay_drop_inc, tx_drop_inc, rx_error_inc};
+  assign increment = {hit_write_inc, relay_drop_inc, tx_drop_inc, rx_error_inc};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
     assign counter_hit[i] = global_space && (address[7:1] == 7'(8 + i));
@@ -295,10 +297,13 @@ module config_unit (
 
   assign reply_body = {command[62:28], read_value, address, chip_id, 2'b11};
 
+  // The type field is always 3 (a read reply), so it is not stored.
   always_ff @(posedge clk) begin
     if (state == BUILD) begin
-      reply_packet <= {~^reply_body, reply_body};
+      reply_held <= {~^reply_body, reply_body[62:2]};
     end
   end
+
+  assign reply_packet = {reply_held, 2'b11};
 
 endmodule

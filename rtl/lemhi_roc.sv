@@ -308,6 +308,7 @@ module lemhi_roc (
     .rx_error_inc(rx_error_inc),
     .tx_drop_inc(tx_drop_inc),
     .relay_drop_inc(relay_drop_inc),
+    .hit_write_inc(packet_valid),
     .grp_sel(grp_sel),
     .grp_write(grp_write),
     .grp_read(grp_read),

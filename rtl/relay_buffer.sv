@@ -23,7 +23,8 @@ module relay_buffer (
   logic [7:0]  address;
   logic [31:0] low_out;
   logic [31:0] high_out;
-  logic        capture_clk;
+  logic        capture_low_clk;
+  logic        capture_high_clk;
 
   // write request register
   always_ff @(posedge clk or negedge rst_n) begin
@@ -110,15 +111,28 @@ module relay_buffer (
   );
 
   // read data capture, clocked only in the cycle after a read
-  clock_gate u_capture_gate (
+  // The two macros stand at opposite ends of the die, so each word has a
+  // gate of its own beside its macro and no capture clock crosses the die.
+  clock_gate u_capture_gate_low (
     .clk(clk),
     .enable(reading),
     .test_enable(scan_en),
-    .gated_clk(capture_clk)
+    .gated_clk(capture_low_clk)
   );
 
-  always_ff @(posedge capture_clk) begin
-    read_data <= {high_out, low_out};
+  clock_gate u_capture_gate_high (
+    .clk(clk),
+    .enable(reading),
+    .test_enable(scan_en),
+    .gated_clk(capture_high_clk)
+  );
+
+  always_ff @(posedge capture_low_clk) begin
+    read_data[31:0] <= low_out;
+  end
+
+  always_ff @(posedge capture_high_clk) begin
+    read_data[63:32] <= high_out;
   end
 
 endmodule

@@ -80,7 +80,7 @@ module router (
 
   logic [3:0]       reply_busy;
   logic [3:0]       reply_ready;
-  logic [3:0][63:0] reply_data;
+  logic [3:0][63:2] reply_body;
   logic [3:0]       reply_sent;
 
   logic             merge_space;
@@ -311,10 +311,11 @@ module router (
     end
   end
 
+  // The type field of a reply is always 3, so only the rest is held.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       if (reply_valid && (reply_port == 2'(p))) begin
-        reply_data[p] <= reply_packet;
+        reply_body[p] <= reply_packet[63:2];
       end
     end
   end
@@ -377,7 +378,7 @@ module router (
     end else if (merge_grant[1]) begin
       merge_data = fifo_data;
     end else begin
-      merge_data = reply_data[upstream_index];
+      merge_data = {reply_body[upstream_index], 2'b11};
     end
   end
 
@@ -391,7 +392,7 @@ module router (
         forward_written[p] = 1'b0;
       end else begin
         tx_load[p] = !tx_full[p] && (reply_ready[p] || (forward_active && forward_mask[p]));
-        tx_data[p] = reply_ready[p] ? reply_data[p] : forward_data;
+        tx_data[p] = reply_ready[p] ? {reply_body[p], 2'b11} : forward_data;
         reply_sent[p] = !tx_full[p] && reply_ready[p];
         forward_written[p] = !tx_full[p] && !reply_ready[p] && forward_active && forward_mask[p];
       end

@@ -1,6 +1,6 @@
 # the whole sign-off of both levels and the hand-off views of the top
 
-TOP_FINAL ?= $(call results,$(TOP))/6_final.odb
+TOP_FINAL ?= $(TOP_ECO_RESULTS)/6_final.odb
 HANDOFF = build/handoff
 HANDOFF_LIBS = $(MACRO_DIR)/$(PARTITION)_slow.lib $(MACRO_DIR)/$(PARTITION)_typical.lib $(MACRO_DIR)/$(PARTITION)_fast.lib \
 	$(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lib)
@@ -14,7 +14,7 @@ signoff:
 
 signoff-levels: $(ECO_RESULTS)/6_final.odb views
 	signoff run -j $(NUM_CORES) signoff/$(PARTITION).toml
-	$(MAKE) finish-$(TOP)
+	$(MAKE) eco-$(TOP)
 	signoff run -j $(NUM_CORES) signoff/$(TOP).toml
 
 signoff-checks: signoff-levels

@@ -1,10 +1,11 @@
 SIM_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 SIM_BUILD ?= $(SIM_ROOT)/build/scan
 SIM_RESULTS = $(SIM_ROOT)/build/$(1)/results/sky130hd/$(1)/base
+SIM_FINAL = $(SIM_ROOT)/build/$(1)/results/sky130hd/$(1)/eco/6_final.v
 
-CHANNEL_GROUP_NETLIST ?= $(call SIM_RESULTS,channel_group)/6_final.v
+CHANNEL_GROUP_NETLIST ?= $(call SIM_FINAL,channel_group)
 CHANNEL_GROUP_CHAINS ?= $(call SIM_RESULTS,channel_group)/scan_chains.txt
-LEMHI_ROC_NETLIST ?= $(call SIM_RESULTS,lemhi_roc)/6_final.v
+LEMHI_ROC_NETLIST ?= $(call SIM_FINAL,lemhi_roc)
 LEMHI_ROC_CHAINS ?= $(call SIM_RESULTS,lemhi_roc)/scan_chains.txt
 
 .PHONY: scan-sim-channel_group scan-sim-lemhi_roc reset-sim-channel_group reset-sim-lemhi_roc sim-selftest

@@ -25,3 +25,8 @@ uncertainty_ns = [0.05, 0.4]
 [[goal]]
 figure = "bench_group_hits_per_cycle"
 min = 1.0
+
+# RTL-freeze outline, 665.62 x 666.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 443570

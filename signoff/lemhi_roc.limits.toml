@@ -22,13 +22,15 @@ modes = ["shift"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.4]
 
-# front-end registers sit inside the partitions, behind their own trees
+# The comparator answers the DAC code that the channel registers launch, so its
+# input delay counts from their clock, which the mean arrival follows at every corner.
 [[timing.port]]
 name = "afe_comp*"
 modes = ["func"]
 input_ns = [0.0, 4.4]
-against = "pin"
+against = "mean"
 
+# DAC code held at the clock pin, stricter than the mean by the insertion delay
 [[timing.port]]
 name = "afe_dac*"
 modes = ["func"]
@@ -57,3 +59,8 @@ max = 66
 [[goal]]
 figure = "bench_port_rx_cycles_per_packet"
 max = 66
+
+# RTL-freeze outline, 3,093.04 x 1,661.10 um
+[[goal]]
+figure = "die_area_um2"
+max = 5137850

@@ -3,8 +3,8 @@ design = "designs/lemhi_roc.json"
 
 [files]
 synth = "build/lemhi_roc/results/sky130hd/lemhi_roc/base/1_2_yosys.v"
-odb = "build/lemhi_roc/results/sky130hd/lemhi_roc/base/6_final.odb"
-gds = "build/lemhi_roc/results/sky130hd/lemhi_roc/base/6_final.gds"
+odb = "build/lemhi_roc/results/sky130hd/lemhi_roc/eco/6_final.odb"
+gds = "build/lemhi_roc/results/sky130hd/lemhi_roc/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -121,13 +121,13 @@ reason = "each discriminator output is asynchronous and meets two synchroniser f
 [[allow]]
 what = "latch"
 names = ["scan_lockup_*"]
-reason = "each chain passes from its top segment to a partition chain through a lockup latch, because the two hang on different subtrees of the clock"
+reason = "each chain passes from its partition chain to the top segment through a lockup latch, because the two hang on different subtrees of the clock"
 
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched by the flow, so each partition chain now starts behind a top segment and its lockup latch"
+reason = "scan chains are stitched by the flow, each from its port through the partition chain, a lockup latch and the top segment to its scan_out port"
 
 # feed points at the strap ends on the west, east and south edges
 [power]
@@ -141,11 +141,3 @@ sources.VSS = [
   ["met5", 3072.00, 30.83], ["met5", 3072.00, 302.83], ["met5", 3072.00, 574.83], ["met5", 3072.00, 846.83], ["met5", 3072.00, 1118.83], ["met5", 3072.00, 1390.83], ["met5", 3072.00, 1635.63],
   ["met4", 1472.23, 25.74], ["met4", 1526.51, 25.74], ["met4", 1580.79, 25.74], ["met4", 1635.07, 25.74],
 ]
-
-# Every reply is a read reply, so synthesis keeps the type bits of the four
-# reply registers as constants and removes those flops. From a start state
-# that the RTL can never reach they would differ, so what they feed rests on
-# the random runs.
-[[retimed]]
-registers = ["u_router.reply_data", "reply_packet"]
-reason = "synthesis removes the reply registers' type bits, which always hold 3 (a read reply), as constant flops"

@@ -34,21 +34,17 @@ set_output_delay {*}$outside -max 6.2 $relay_outputs
 # 0.2 ns of skew, so an output must hold for 1.5 ns after the mean clock.
 set_output_delay {*}$outside -min -1.5 $relay_outputs
 
-# The front-end registers sit inside the partitions, behind their own trees,
-# so these ports are timed against the clock pin. An input is restated as
-# 4.4 ns plus the designed register latency at the slow corner (1.75 ns to
-# the partition pin and 2.25 ns inside, 4.0 ns), and an output keeps 4.4 ns.
-# In shift the front-end paths carry no function, and the specification's
-# pin budgets bind the functional mode only, so shift times them from the mean.
+# The comparator answers the DAC code that the channel registers launch, so
+# its inputs count from the mean arrival, which follows those registers' clock
+# at every corner. The DAC code is held against the clock pin in func. In shift
+# the front-end paths carry no function, so the DAC outputs count from the mean.
+set_input_delay {*}$outside -max 4.4 [get_ports {afe_comp[*]}]
+set_input_delay {*}$outside -min 0.0 [get_ports {afe_comp[*]}]
 if {$front_end_timing eq "pin"} {
   set front_end_clock {-clock clk}
-  set front_end_input 8.4
 } else {
   set front_end_clock $outside
-  set front_end_input 4.4
 }
-set_input_delay {*}$front_end_clock -max $front_end_input [get_ports {afe_comp[*]}]
-set_input_delay {*}$front_end_clock -min 0.0 [get_ports {afe_comp[*]}]
 set_output_delay {*}$front_end_clock -max 4.4 [get_ports {afe_dac[*]}]
 set_output_delay {*}$front_end_clock -min 0.0 [get_ports {afe_dac[*]}]
 

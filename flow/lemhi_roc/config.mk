@@ -26,6 +26,10 @@ export MAX_ROUTING_LAYER = met5
 
 # placement
 export PLACE_DENSITY = 0.55
+# Routing and the antenna diodes added up to 0.6 ns of slew on the long SRAM
+# address and data nets after repair had met 1.5 ns on the estimate.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_lemhi_roc.tcl
 # sourced after the capture registers are placed, to stitch the top's chains
 export LEMHI_SCAN_TCL = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl

@@ -179,7 +179,7 @@ foreach members $order {
 }
 set order $ends
 
-# stitch, and at the top run each chain on through its partition
+# stitch, and at the top start each chain in its partition
 set clock [[$block findBTerm clk] getNet]
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
 set buffer_master [$db findMaster sky130_fd_sc_hd__buf_2]
@@ -190,35 +190,36 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach iterm [$previous getITerms] {
     if {[string match {scan_in*} [[$iterm getMTerm] getName]]} { set partition_pin $iterm }
   }
-  foreach inst [lindex $order $chain] {
-    set scd [$inst findITerm SCD]
-    $scd disconnect
-    $scd connect $previous
-    set previous [[$inst findITerm Q] getNet]
-  }
+  set first [lindex $order $chain 0]
   set last [lindex $order $chain end]
   lappend report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength [lindex $order $chain]]"
 
-  # The partition's tree is not the top's, so a latch open on the low phase
-  # holds the top segment's last bit until the partition flop has taken it.
+  # The port drives the partition's scan_in as in the RTL. The partition's
+  # tree is not the top's, so a latch open on the low phase holds the
+  # partition's last bit until the top segment's first flop has taken it.
   if {$partition_pin ne "NULL"} {
     set partition [$partition_pin getInst]
-    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-    $lockup setLocation {*}[$last getLocation]
-    $lockup setPlacementStatus PLACED
-    [$lockup findITerm D] connect $previous
-    [$lockup findITerm GATE_N] connect $clock
-    $partition_pin disconnect
-    set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
-    [$lockup findITerm Q] connect $previous
-    $partition_pin connect $previous
     set pin_name [string map {scan_in scan_out} [[$partition_pin getMTerm] getName]]
     set previous [[$partition findITerm $pin_name] getNet]
     if {$previous eq "NULL"} {
       set previous [odb::dbNet_create $block "scan_[$partition getName]_$chain"]
       [$partition findITerm $pin_name] connect $previous
     }
+    set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
+    $lockup setLocation {*}[$first getLocation]
+    $lockup setPlacementStatus PLACED
+    [$lockup findITerm D] connect $previous
+    [$lockup findITerm GATE_N] connect $clock
+    set previous [odb::dbNet_create $block "scan_lockup_${chain}_q"]
+    [$lockup findITerm Q] connect $previous
     lappend report "  partition [$partition getName] [[$partition_pin getMTerm] getName] $pin_name"
+  }
+
+  foreach inst [lindex $order $chain] {
+    set scd [$inst findITerm SCD]
+    $scd disconnect
+    $scd connect $previous
+    set previous [[$inst findITerm Q] getNet]
   }
 
   # the RTL ties the port low, so its tie gives way to the chain's end

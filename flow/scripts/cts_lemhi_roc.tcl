@@ -156,7 +156,8 @@ set ::lemhi_padding_cells [clock_chain clk_core sky130_fd_sc_hd__clkbuf_4 $::env
 
 # The SRAM capture gates drive registers along two macros each, so their trees
 # are deeper than the rest and get chains of their own from the tap. The relay
-# buffer's gate spans both ends of the die, so it is apart from the FIFO's.
+# buffer's gates stand at both ends of the die, so they are apart from the
+# FIFO's, and the tree builder takes their chain's net as well.
 lassign [centroid $fifo_capture_pins] capture_x capture_y
 set ::lemhi_capture_cells [clock_chain clk_capture sky130_fd_sc_hd__clkbuf_8 $::env(LEMHI_CAPTURE_PADDING) \
   $tap_net $fifo_capture_pins [expr {$root_x - 12.0}] [expr {$tap_y - 6.0}] $capture_x $capture_y]
@@ -169,7 +170,7 @@ puts [format "trunk of %d repeaters, padding to %.1f %.1f for %d clock pins, cap
 
 # The tree builder gets only the nets below the padding. Each gated clock is
 # listed too, or its registers hang on the gate unbuffered.
-set tree_nets [list clk_core_net]
+set tree_nets [list clk_core_net clk_relay_capture_net]
 foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName] }
 # The names go as one plain string, since the tree builder splits it at blanks
 # and a Tcl list would brace the escaped names.
