@@ -427,8 +427,8 @@ Setup is checked at ss, 1.60 V, 100 C with 0.4 ns of uncertainty and 5% OCV.
      - 5.1 ns input and output delay
      - 4.4 ns at the block, plus 0.3 ns of top route to the partition pin, plus the same 0.4 ns offset
    * - ``afe_comp``, ``afe_dac``, at the block
-     - 4.4 ns, against the ``clk`` pin
-     - The registers are inside the partitions, behind their own trees, so the top lists ``u_group0`` to ``u_group3`` as registers clocked apart. Input delays are restated as 4.4 ns plus the partitions' designed register latency at that corner (4.0 ns at the slow corner), and output delays stay 4.4 ns
+     - 4.4 ns, ``afe_comp`` from the mean clock arrival and ``afe_dac`` from the ``clk`` pin, 0 ns minimum
+     - The comparator answers the DAC code that the channel registers launch, so its input delay counts from the mean arrival, which follows those registers' clock at every corner. The DAC code is held against the pin in ``func``, which is stricter than the mean by the insertion delay. In ``shift`` both count from the mean
    * - SAR loop
      - About 6.5 ns
      - 12.5 - 5.1 - 0.4 = 7.0 ns from ``afe_comp`` through the bit decision to the DAC register, less setup and OCV (estimate)
@@ -445,12 +445,159 @@ Setup is checked at ss, 1.60 V, 100 C with 0.4 ns of uncertainty and 5% OCV.
      - One cycle per hop
      - Counter, top register, partition register, channel capture register
    * - ``afe_disc``, ``ext_trig``
-     - set_max_delay 2.0 ns to the first synchronizer stage, 1.5 ns of it inside the partition
+     - set_max_delay 4.0 ns to the first synchronizer stage. For ``afe_disc`` 1.0 ns of it lies at the top and 3.0 ns inside the partition
      - Measured without clock latency. It keeps one edge arriving at all channels' synchronizers within a small part of the cycle
 
-Hold across the partition boundary is not budgeted. The partition uses
-minimum delays of 0 ns on its registered ports, and the boundary paths are
-checked in flat timing with both levels' trees in place.
+Hold across the partition boundary is not budgeted beyond the allowed offset.
+The partition uses minimum delays of -0.4 ns on its registered ports, and the
+boundary paths are checked in flat timing with both levels' trees in place.
+
+
+Port budgets of the partition
+=============================
+
+One SDC constrains every port of ``channel_group``, and the same figures hold
+in all four placements because the top places the partitions in one row with
+equal wire to their clock pins. Delays count from the mean clock arrival at
+the partition's own registers and are given in ns. Where the SDC holds a port
+tighter than its budget, the budget follows in parentheses, and the budget is
+the figure of the partition's sign-off configuration. ``make port-budgets``,
+which also runs in ``make check-targets``, compares this table with the SDC of
+each mode and with that configuration.
+
+The registered ports take half the period, 6.25 ns, plus the 0.4 ns allowed
+offset between the top's register mean and a partition's. The clock plan aims
+to keep the four partition clock pins within 0.1 ns of each other and every
+sink in one 0.5 ns window, and the clock report holds the offset of each
+partition's mean to 0.4 ns at every corner. The minimum delay of -0.4 ns gives the whole
+offset to hold. The front-end ports add the top's 0.3 ns route to the block
+budget of 4.4 ns, and the test and reset ports, which pass the top
+unregistered, keep a fifth of the period of each mode.
+
+.. list-table:: Port budgets of the partition
+   :header-rows: 1
+   :widths: 22 7 13 8 8 8 8 26
+
+   * - Port
+     - Mode
+     - Interface
+     - Input max
+     - Input min
+     - Output max
+     - Output min
+     - Derivation
+   * - ``clk``
+     - both
+     - clock
+     - \-
+     - \-
+     - \-
+     - \-
+     - Clock pin at the end of the top's H-tree
+   * - ``afe_disc[15:0]``
+     - both
+     - front end
+     - \-
+     - \-
+     - \-
+     - \-
+     - Asynchronous. set_max_delay 3.0 ns to the first synchronizer stage, hold not checked
+   * - ``afe_comp[15:0]``
+     - both
+     - front end
+     - 5.1
+     - 0.0
+     - \-
+     - \-
+     - 4.4 + 0.3 + 0.4
+   * - ``afe_dac[127:0]``
+     - both
+     - front end
+     - \-
+     - \-
+     - 10.6 (5.1)
+     - 0.0
+     - Budget as ``afe_comp``. The SDC holds the DAC register to pin time to its 1.5 ns target instead, 12.5 - 0.4 - 1.5
+   * - ``afe_sample[15:0]``, ``afe_reset[15:0]``, ``afe_trim[95:0]``
+     - both
+     - front end
+     - \-
+     - \-
+     - 5.1
+     - 0.0
+     - 4.4 + 0.3 + 0.4
+   * - ``ts[31:0]``, ``trig_periodic``, ``trig_external``
+     - both
+     - timestamp and triggers
+     - 6.65
+     - -0.4
+     - \-
+     - \-
+     - 6.25 + 0.4, one registered stage at each end
+   * - ``cfg_sel``, ``cfg_write``, ``cfg_read``, ``cfg_addr[6:0]``, ``cfg_wdata[7:0]``
+     - both
+     - configuration bus
+     - 6.65
+     - -0.4
+     - \-
+     - \-
+     - 6.25 + 0.4
+   * - ``cfg_rdata[7:0]``, ``cfg_rvalid``
+     - both
+     - configuration bus
+     - \-
+     - \-
+     - 6.65
+     - -0.4
+     - 6.25 + 0.4
+   * - ``hit_credit``
+     - both
+     - hit link
+     - 6.65
+     - -0.4
+     - \-
+     - \-
+     - 6.25 + 0.4
+   * - ``hit_valid``, ``hit_data[46:0]``
+     - both
+     - hit link
+     - \-
+     - \-
+     - 6.65
+     - -0.4
+     - 6.25 + 0.4
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[1:0]``
+     - func
+     - reset and scan
+     - 2.5
+     - 0.0
+     - \-
+     - \-
+     - 12.5 / 5, unregistered through the top
+   * - ``scan_out[1:0]``
+     - func
+     - scan
+     - \-
+     - \-
+     - 2.5
+     - 0.0
+     - 12.5 / 5
+   * - ``rst_n``, ``scan_en``, ``scan_mode``, ``scan_in[1:0]``
+     - shift
+     - reset and scan
+     - 10.0
+     - 0.0
+     - \-
+     - \-
+     - 50 / 5, unregistered through the top
+   * - ``scan_out[1:0]``
+     - shift
+     - scan
+     - \-
+     - \-
+     - 10.0
+     - 0.0
+     - 50 / 5
 
 
 Modes

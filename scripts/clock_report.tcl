@@ -56,6 +56,7 @@ puts $report ""
 puts $report [format "%-12s %7s %7s %7s %7s %7s %7s %7s %7s %7s" sinks count pin min mean max "in min" "in mean" "in max" skew]
 
 # partitions
+set pin_times [dict create]
 set partition_insertion 0.0
 set partition_skew 0.0
 foreach group $groups {
@@ -65,6 +66,7 @@ foreach group $groups {
     lappend entry [arrival $pin]
   }
   set pin_time [tcl::mathfunc::min {*}$entry]
+  dict set pin_times $group $pin_time
   set registers [dict get $sinks $group]
   lassign [spread $registers] low mean high
   set skew [expr {$high - $low}]
@@ -79,6 +81,7 @@ foreach group $groups {
 # top registers and SRAMs
 set registers [dict get $sinks top]
 lassign [spread $registers] low mean high
+set top_mean $mean
 puts $report [format "%-12s %7d %7s %7.3f %7.3f %7.3f %7s %7s %7s %7.3f" top [llength $registers] - $low $mean $high - - - [expr {$high - $low}]]
 puts $tsv [join [list figure top_registers $low $mean $high] \t]
 puts $report ""
@@ -89,14 +92,14 @@ foreach {sram time} $sram_arrivals {
 
 # whole block, macro clock pins included
 set every [concat {*}[dict values $sinks] [dict values $sram_arrivals]]
-lassign [spread $every] low mean high
-set block_skew [expr {$high - $low}]
-set block_insertion $high
+lassign [spread $every] low_all mean_all high_all
+set block_skew [expr {$high_all - $low_all}]
+set block_insertion $high_all
 foreach name $unclocked {
   puts $report "no clock at $name"
 }
 puts $report ""
-puts $report [format "block: %d sinks, %.3f to %.3f ns, mean %.3f, skew %.3f" [llength $every] $low $high $mean $block_skew]
+puts $report [format "block: %d sinks, %.3f to %.3f ns, mean %.3f, skew %.3f" [llength $every] $low_all $high_all $mean_all $block_skew]
 
 # slew at the sinks and on every pin of the tree
 set worst_sink {0.0 -}
@@ -139,8 +142,50 @@ set checks [list \
   partition_skew $partition_skew [limit partition_skew 0.6] \
   block_skew $block_skew [limit block_skew 0.8]]
 
-# DAC register to afe_dac pin, every channel, at the slow corner
-if {$mode eq "func" && [string match ss_* $corner]} {
+# The partition ports give 0.4 ns to the offset between the top's register
+# mean and each partition's.
+set mean_offset 0.0
+foreach group $groups {
+  lassign [spread [dict get $sinks $group]] low mean high
+  set mean_offset [expr {max($mean_offset, abs($mean - $top_mean))}]
+}
+puts $report [format "partition register means within %.3f ns of the top's" $mean_offset]
+lappend checks mean_offset $mean_offset [limit mean_offset 0.4]
+
+# The signoff clocks check holds the clock-pin slew to 150 ps at tt only. The
+# other corners are listed, and CLOCK_PIN_SLEW gates whichever corner it is set in.
+if {[info exists ::env(CLOCK_PIN_SLEW)] || [string match tt_* $corner]} {
+  lappend checks clock_pin_slew [lindex $worst_sink 0] [limit pin_slew 0.150]
+}
+
+# the plan's aims at the slow corner, listed and not gated
+if {$clocks eq "propagated" && [string match ss_* $corner]} {
+  set pins {}
+  set trees {}
+  foreach group $groups {
+    set pin [lindex [dict get $pin_times $group] 0]
+    lassign [spread [dict get $sinks $group]] low mean high
+    lappend pins $pin
+    lappend trees [expr {$low - $pin}] [expr {$high - $pin}]
+  }
+  set aims [list \
+    "partition clock pins" [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]] "1.75 ns, within 0.1 ns" \
+      [expr {[tcl::mathfunc::min {*}$pins] >= 1.70 && [tcl::mathfunc::max {*}$pins] <= 1.80}] \
+    "partition pin to registers" [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$trees] [tcl::mathfunc::max {*}$trees]] "2.25 ns, within 0.2 ns" \
+      [expr {[tcl::mathfunc::min {*}$trees] >= 2.15 && [tcl::mathfunc::max {*}$trees] <= 2.35}] \
+    "every sink" [format "%.3f to %.3f ns" $low_all $high_all] "3.75 to 4.25 ns" [expr {$low_all >= 3.75 && $high_all <= 4.25}] \
+    "skew inside a partition" [format "%.3f ns" $partition_skew] "0.4 ns" [expr {$partition_skew <= 0.4}] \
+    "skew over the block" [format "%.3f ns" $block_skew] "0.5 ns" [expr {$block_skew <= 0.5}]]
+  puts $report ""
+  puts $report "the plan's aims at the slow corner (listed, not gated)"
+  foreach {name figure aim met} $aims {
+    puts $report [format "  %-28s %-22s aim %-24s %s" $name $figure $aim [expr {$met ? "met" : "missed"}]]
+    puts $tsv [join [list aim $name $figure $aim [expr {$met ? "met" : "missed"}]] \t]
+  }
+}
+
+# DAC register to afe_dac pin, every channel, functional mode
+if {$mode eq "func"} {
   # Path ends die with the next timing query, so they are read out first.
   set launches {}
   foreach end [find_timing_paths -path_delay max -to [get_ports {afe_dac[*]}] -group_path_count 1000 -endpoint_path_count 1] {
@@ -192,6 +237,7 @@ foreach {name figure bound} $checks {
   } else {
     set state [expr {$figure <= $bound ? "PASS" : "FAIL"}]
     set shown [format [expr {$name eq "unclocked_sinks" ? "%d (limit %d)" : "%.3f ns (limit %.3f)"}] $figure $bound]
+    if {$name eq "clock_pin_slew"} { append shown " at [lindex $worst_sink 1]" }
   }
   if {$state eq "FAIL"} { incr missed }
   puts $report "$state $name $shown"

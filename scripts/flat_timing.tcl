@@ -44,7 +44,9 @@ foreach line [split [exec cat $out/annotation.rpt] \n] {
   if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr bare }
 }
 
-# constraints of the mode
+# constraints of the mode, as committed
+# The front-end ports keep the SDC's own timing: afe_comp from the mean
+# arrival, afe_dac from the clk pin in func and from the mean in shift.
 cd $::env(FLAT_ROOT)
 if {$clocks eq "propagated"} { set ::clock_tree_built 1 }
 source $::env(FLAT_SDC)
@@ -52,15 +54,22 @@ if {$clocks eq "propagated"} { set_propagated_clock [all_clocks] }
 set_operating_conditions -analysis_type on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
+
+# The top bounds afe_disc only to the partition pins, which are hierarchical
+# here, so both levels' bounds are joined: 1.0 + 3.0 ns to the first stage.
+set_max_delay 4.0 -ignore_clock_latency -from [get_ports {afe_disc[*]}] -to [get_pins {u_group*/*u_disc_sync.meta*/D}]
 cd $out
 
 # register groups, the SRAMs apart
 set srams [get_cells -filter "ref_name =~ sky130_sram_*" *]
+set group_registers [dict create]
 set partition_registers {}
 set top_registers {}
 foreach cell [all_registers -cells] {
   if {[string match sky130_sram_* [get_property $cell ref_name]]} continue
-  if {[string match u_group* [get_full_name $cell]]} {
+  set name [get_full_name $cell]
+  if {[regexp {^(u_group\d)/} $name -> group]} {
+    dict lappend group_registers $group $cell
     lappend partition_registers $cell
   } else {
     lappend top_registers $cell
@@ -68,80 +77,196 @@ foreach cell [all_registers -cells] {
 }
 set margin [expr {[info exists ::env(FLAT_MARGIN_NS)] ? $::env(FLAT_MARGIN_NS) : 0.0}]
 
-proc worst {side name args} {
+# Worst path of the section, the count of its endpoints and of those below
+# the margin. Path ends die with the next timing query, so they are read
+# out before the report is written.
+proc section {side name args} {
+  set slacks {}
   set found {}
-  foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args] {
-    if {![llength $found] || [get_property $end slack] < [lindex $found 0]} {
-      set found [list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 200000 -endpoint_path_count 1 {*}$args] {
+    set slack [get_property $end slack]
+    lappend slacks $slack
+    if {![llength $found] || $slack < [lindex $found 0]} {
+      set found [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
     }
   }
-  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 {*}$args > $name.$side.rpt
-  lappend ::rows [list $name $side {*}$found]
+  set failing 0
+  foreach slack $slacks { incr failing [expr {$slack < $::margin}] }
+  report_checks -path_delay $side -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 {*}$args \
+    > [string map {/ .} $name].$side.rpt
+  dict set ::sections $name $side [list {*}[expr {[llength $found] ? $found : {"" "" ""}}] [llength $slacks] $failing]
 }
 
-# paths of the committed constraints
-set rows {}
+proc worst_path {side args} {
+  set end [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1 {*}$args] 0]
+  if {$end eq ""} { return {} }
+  list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]
+}
+
+# whole block, both boundaries, SRAMs
+set sections [dict create]
 foreach side {max min} {
-  worst $side all
-  worst $side top_to_partition -from $top_registers -to $partition_registers
-  worst $side partition_to_top -from $partition_registers -to $top_registers
-  worst $side sram_inputs -to $srams
-  worst $side sram_outputs -from $srams
+  section $side all
+  section $side top_to_partition -from $top_registers -to $partition_registers
+  section $side partition_to_top -from $partition_registers -to $top_registers
+  section $side sram_inputs -to $srams
+  section $side sram_outputs -from $srams
+  section $side afe_comp_in -from [get_ports {afe_comp[*]}]
+  section $side afe_dac_out -to [get_ports {afe_dac[*]}]
 }
 
-# The functional SDC times the front-end ports from the clock pin with the
-# designed 4.0 ns partition latency. Here they are restated from the mean
-# arrival at the partitions' own registers, measured in this session. The
-# shift SDC already times them from the mean and is left as it stands.
+# each placement of the partition
+foreach group $groups {
+  set registers [dict get $group_registers $group]
+  set inputs [get_pins -filter "direction == input" $group/*]
+  set outputs [get_pins -filter "direction == output" $group/*]
+  foreach side {max min} {
+    section $side $group/inside -from $registers -to $registers
+    section $side $group/entering -through $inputs
+    section $side $group/leaving -through $outputs
+  }
+}
+
+# relay outputs against their -1.5 ns minimum output delay
+section min relay_min -to [get_ports {relay_tx[*] relay_rx_hold[*]}]
+
+# discriminator wires to their synchronizers
+section max afe_disc_in -from [get_ports {afe_disc[*]}]
+
+# hold of each comparator input
+set comparator_hold [dict create]
+foreach port [get_ports {afe_comp[*]}] {
+  regexp {\[(\d+)\]} [get_full_name $port] -> bit
+  dict set comparator_hold $bit [worst_path min -from $port]
+}
+
+# SAR loop, per channel: afe_comp to the DAC register, DAC register to afe_dac
+set loop [dict create]
+if {$mode eq "func"} {
+  for {set channel 0} {$channel < 64} {incr channel} {
+    dict set loop $channel comparator [worst_path max -from [get_ports afe_comp\[$channel\]]]
+    set bits [lmap bit {0 1 2 3 4 5 6 7} { expr {8 * $channel + $bit} }]
+    dict set loop $channel dac [worst_path max -to [get_ports [lmap bit $bits { string cat afe_dac\[ $bit \] }]]]
+  }
+}
+
+# register clock means: the one the SDC counts the mean ports from, and the partitions' own
 set arrivals {}
 foreach pin [all_registers -clock_pins] {
   if {![string match u_group* [get_full_name $pin]] || [string match *dlclkp* [[[$pin instance] cell] name]]} continue
   lappend arrivals [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]
 }
-set partition_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-if {$clocks ne "propagated"} { set partition_mean 0.0 }
-if {$mode eq "func"} {
-  set front_end_outputs [get_ports {afe_dac[*] afe_sample[*] afe_reset[*] afe_trim[*]}]
-  set_input_delay -clock clk -max [expr {4.4 + $partition_mean}] [get_ports {afe_comp[*]}]
-  set_input_delay -clock clk -min $partition_mean [get_ports {afe_comp[*]}]
-  set_output_delay -clock clk -max [expr {4.4 - $partition_mean}] $front_end_outputs
-  set_output_delay -clock clk -min [expr {-$partition_mean}] $front_end_outputs
-}
-foreach side {max min} {
-  worst $side afe_comp_in -from [get_ports {afe_comp[*]}]
-  worst $side afe_dac_out -to [get_ports {afe_dac[*]}]
-}
+set partition_mean [expr {$clocks eq "propagated" ? [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] : 0.0}]
+set block_mean [mean_clock_arrival clk]
 
-# summary
+# tables
 set failed 0
 set table [open timing.txt w]
-puts $table [format "flat timing, %s mode, %s, %s clocks, partition register mean %.3f ns" $mode $corner $clocks $partition_mean]
-puts $table [format "%-18s %10s %10s  %s" paths "setup ns" "hold ns" verdict]
 set tsv [open timing.tsv.part w]
-foreach name {all top_to_partition partition_to_top sram_inputs sram_outputs afe_comp_in afe_dac_out} {
-  set line [format "%-18s" $name]
+proc state {slack} { expr {$slack eq "" ? "FAIL" : $slack < $::margin ? "FAIL" : "PASS"} }
+proc ns {value {digits 4}} {
+  if {$value eq ""} { return none }
+  format %.${digits}f $value
+}
+puts $table [format "flat timing, %s mode, %s, %s clocks" $mode $corner $clocks]
+puts $table [format "register clock mean %.3f ns over the block (the SDC's reference), %.3f ns over the partitions" $block_mean $partition_mean]
+if {$margin != 0.0} { puts $table "slack margin $margin ns" }
+puts $table ""
+puts $table [format "%-20s %9s %6s %6s %9s %6s %6s  %s" paths "setup ns" ends fail "hold ns" ends fail verdict]
+set names [list all {*}[lmap group $groups { list $group/inside $group/entering $group/leaving }] \
+  top_to_partition partition_to_top sram_inputs sram_outputs afe_comp_in afe_dac_out]
+foreach name [concat {*}$names] {
+  set line [format "%-20s" $name]
   set verdict PASS
   foreach side {max min} {
-    set row [lsearch -inline -index 0 [lsearch -all -inline -index 1 $rows $side] $name]
-    lassign $row - - slack start end
-    if {$slack eq ""} {
-      set verdict FAIL
-      append line [format " %10s" none]
-      puts $tsv [join [list $mode $corner $name $side none FAIL] \t]
-      continue
-    }
-    set state [expr {$slack < $margin ? "FAIL" : "PASS"}]
-    if {$state eq "FAIL"} { set verdict FAIL }
-    append line [format " %10.3f" $slack]
-    puts $tsv [join [list $mode $corner $name $side [format %.4f $slack] $state $start $end] \t]
+    lassign [dict get $sections $name $side] slack start end count failing
+    set result [state $slack]
+    if {$result eq "FAIL"} { set verdict FAIL }
+    append line [expr {$slack eq "" ? [format " %9s %6s %6s" none 0 -] : [format " %9.3f %6d %6d" $slack $count $failing]}]
+    puts $tsv [join [list $mode $corner $name $side [ns $slack] $result $start $end $count $failing] \t]
   }
   if {$verdict eq "FAIL"} { incr failed }
-  puts $table "$line  $verdict"
+  # SRAM timing rests on the kit's typical-only Liberty
+  if {[string match sram_* $name]} { append line "  $verdict (estimate)" } else { append line "  $verdict" }
+  puts $table $line
 }
-set state [expr {$bare || $partial ? "FAIL" : "PASS"}]
-if {$state eq "FAIL"} { incr failed }
-puts $table "parasitics: $bare driven nets without, $partial partly annotated  $state"
-puts $tsv [join [list $mode $corner parasitics all $bare/$partial $state] \t]
+
+# relay minimum delay
+lassign [dict get $sections relay_min min] slack start end count failing
+set result [state $slack]
+if {$result eq "FAIL"} { incr failed }
+puts $table ""
+puts $table [expr {$slack eq "" ? "relay outputs, minimum output delay -1.5 ns: no path  FAIL" \
+  : [format "relay outputs, minimum output delay -1.5 ns: hold %.3f ns at %s, %d ends, %d fail  %s" $slack $end $count $failing $result]}]
+puts $tsv [join [list $mode $corner relay_min min [ns $slack] $result $start $end $count $failing] \t]
+
+lassign [dict get $sections afe_disc_in max] slack start end count failing
+set result [expr {$count == 64 ? [state $slack] : "FAIL"}]
+if {$result eq "FAIL"} { incr failed }
+puts $table [expr {$slack eq "" ? "afe_disc to the first synchronizer stage, 4.0 ns: no path  FAIL" \
+  : [format "afe_disc to the first synchronizer stage, 4.0 ns: slack %.3f ns at %s, %d of 64 ends, %d fail  %s" $slack $end $count $failing $result]}]
+puts $tsv [join [list $mode $corner afe_disc_in max [ns $slack] $result $start $end $count $failing] \t]
+
+# comparator hold, one line of eight inputs
+puts $table ""
+puts $table "afe_comp hold, worst path of each input (ns)"
+set line ""
+set worst {}
+set failing 0
+for {set bit 0} {$bit < 64} {incr bit} {
+  lassign [expr {[dict exists $comparator_hold $bit] ? [dict get $comparator_hold $bit] : {}}] slack start end
+  set result [state $slack]
+  if {$result eq "FAIL"} { incr failing }
+  if {$slack ne "" && (![llength $worst] || $slack < [lindex $worst 0])} { set worst [list $slack $start $end] }
+  append line [expr {$slack eq "" ? [format " %2d:   none" $bit] : [format " %2d:%7.3f" $bit $slack]}]
+  puts $tsv [join [list $mode $corner afe_comp_hold\[$bit\] min [ns $slack] $result $start $end] \t]
+  if {$bit % 8 == 7} {
+    puts $table $line
+    set line ""
+  }
+}
+lassign $worst slack start end
+set result [expr {$failing ? "FAIL" : [state $slack]}]
+if {$result eq "FAIL"} { incr failed }
+puts $table [format "afe_comp hold: worst %s ns at %s, %d of 64 inputs fail  %s" [ns $slack 3] $end $failing $result]
+puts $tsv [join [list $mode $corner afe_comp_hold min [ns $slack] $result $start $end 64 $failing] \t]
+
+# SAR loop setup, functional mode only
+if {$mode eq "func"} {
+  puts $table ""
+  puts $table "SAR loop setup slack of each channel (ns): afe_comp to the DAC register / DAC register to afe_dac"
+  set line ""
+  set worst {}
+  set failing 0
+  for {set channel 0} {$channel < 64} {incr channel} {
+    set pair {}
+    foreach part {comparator dac} {
+      lassign [dict get $loop $channel $part] slack start end
+      if {[state $slack] eq "FAIL"} { incr failing }
+      if {$slack ne "" && (![llength $worst] || $slack < [lindex $worst 0])} { set worst [list $slack $start $end] }
+      lappend pair [ns $slack 3]
+      puts $tsv [join [list $mode $corner sar_$part\[$channel\] max [lindex $pair end] [state $slack] $start $end] \t]
+    }
+    append line [format " %2d:%13s" $channel [join $pair /]]
+    if {$channel % 6 == 5 || $channel == 63} {
+      puts $table $line
+      set line ""
+    }
+  }
+  lassign $worst slack start end
+  set result [expr {$failing ? "FAIL" : [state $slack]}]
+  if {$result eq "FAIL"} { incr failed }
+  puts $table [format "SAR loop: worst setup %s ns, %s to %s, %d of 128 halves fail  %s" \
+    [ns $slack 3] $start $end $failing $result]
+  puts $tsv [join [list $mode $corner sar_loop max [ns $slack] $result $start $end 128 $failing] \t]
+}
+
+# parasitics
+set result [expr {$bare || $partial ? "FAIL" : "PASS"}]
+if {$result eq "FAIL"} { incr failed }
+puts $table ""
+puts $table "parasitics: $bare driven nets without, $partial partly annotated  $result"
+puts $tsv [join [list $mode $corner parasitics all $bare/$partial $result] \t]
 close $tsv
 puts $table "FLAT [expr {$failed ? "FAIL" : "PASS"}] $mode $corner"
 close $table

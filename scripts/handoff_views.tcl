@@ -33,7 +33,16 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
 
+# abstract and netlist once, the netlist without the physical-only cells
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  write_verilog $out/$design.v
+  set physical {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signals 0
+      foreach term [$master getMTerms] { incr signals [expr {[$term getSigType] ni {POWER GROUND}}] }
+      if {!$signals} { lappend physical [$master getName] }
+    }
+  }
+  write_verilog -remove_cells $physical $out/$design.v
 }

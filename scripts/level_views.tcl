@@ -27,7 +27,7 @@ if {$routed} {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
   }
   define_process_corner -ext_model_index 0 X
-  foreach {corner rules} [list ss_100C_1v60 max ff_n40C_1v95 min] {
+  foreach {corner rules} [list ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min] {
     extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
     write_spef $out/$corner.spef
   }
@@ -36,8 +36,9 @@ if {$routed} {
 }
 
 # estimated parasitics on a placed database
-# The estimate has one set of layer figures, so both corners share it.
+# The estimate has one set of layer figures, so every corner shares it.
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 estimate_parasitics -placement -spef_file $out/ss_100C_1v60.spef
+file copy -force $out/ss_100C_1v60.spef $out/tt_025C_1v80.spef
 file copy -force $out/ss_100C_1v60.spef $out/ff_n40C_1v95.spef
 puts "VIEWS estimated [$block getName]"

@@ -1,35 +1,53 @@
 # the whole sign-off of both levels and the hand-off views of the top
 
 TOP_FINAL ?= $(TOP_ECO_RESULTS)/6_final.odb
-HANDOFF = build/handoff
+HANDOFF ?= build/handoff
 HANDOFF_LIBS = $(MACRO_DIR)/$(PARTITION)_slow.lib $(MACRO_DIR)/$(PARTITION)_typical.lib $(MACRO_DIR)/$(PARTITION)_fast.lib \
 	$(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lib)
+SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-levels signoff-checks handoff
+.PHONY: signoff signoff-levels signoff-$(PARTITION) signoff-$(TOP) signoff-simulations signoff-checks handoff
 
 # Every step runs even when one before it fails, so that one pass lists every
-# miss; the target fails if any step did.
+# miss, and the target fails if any step did. The simulations need only the
+# netlists, so they run beside the levels' sign-off under make -j.
 signoff:
-	$(MAKE) -k signoff-levels signoff-checks
+	$(MAKE) -k signoff-levels signoff-simulations; levels=$$?; \
+	$(MAKE) -k signoff-checks; checks=$$?; \
+	test $$levels -eq 0 -a $$checks -eq 0
 
-signoff-levels: $(ECO_RESULTS)/6_final.odb views
-	signoff run -j $(NUM_CORES) signoff/$(PARTITION).toml
-	$(MAKE) eco-$(TOP)
-	signoff run -j $(NUM_CORES) signoff/$(TOP).toml
+signoff-levels: signoff-$(PARTITION) signoff-$(TOP)
 
-signoff-checks: signoff-levels
-	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) scan-sim-$(TOP) reset-sim-$(TOP) sim-selftest \
-		flat-timing clock-report check-targets targets-selftest
+signoff-$(PARTITION): $(ECO_RESULTS)/6_final.odb
+	signoff run -j $(NUM_CORES) signoff/$(PARTITION).toml $(SIGNOFF_ARGS)
+
+# The top's levels check reads the partition's own run, so that goes first.
+signoff-$(TOP): $(TOP_FINAL) signoff-$(PARTITION)
+	signoff run -j $(NUM_CORES) signoff/$(TOP).toml $(SIGNOFF_ARGS)
+
+signoff-simulations: $(ECO_RESULTS)/6_final.odb $(TOP_FINAL)
+	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) scan-sim-$(TOP) reset-sim-$(TOP) sim-selftest
+
+signoff-checks:
+	$(MAKE) -k flat-timing clock-report check-targets targets-selftest
+
+$(call results,$(TOP))/6_final.odb: $(PARTITION_VIEWS) $(SRAM_VIEWS)
+	$(call orfs,$(TOP)) finish
 
 # one corner a session, so that each view keeps its own corner's delays
-handoff: $(TOP_FINAL) views
+HANDOFF_THREADS ?= $(NUM_CORES)
+handoff: $(TOP_FINAL) views $(FLAT_VIEW_FILES)
 	mkdir -p $(HANDOFF)
 	set -e; for corner in slow typical fast; do \
 		VIEW_DESIGN=$(TOP) VIEW_CORNER=$$corner VIEW_DB=$(TOP_FINAL) VIEW_DIR=$(HANDOFF) \
 		VIEW_SDC=constraints/$(TOP)/func.sdc VIEW_LIBS="$(HANDOFF_LIBS)" \
-		openroad -exit -no_init -threads $(NUM_CORES) scripts/handoff_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
+		openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
 		|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
 	done
 	cp $(dir $(TOP_FINAL))6_final.gds $(HANDOFF)/$(TOP).gds
 	cp constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc constraints/$(TOP)/ports.sdc $(HANDOFF)/
 	ls -l $(HANDOFF)
+	$(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --design $(TOP) --db $(TOP_FINAL) --out $(HANDOFF)/check \
+		--threads $(HANDOFF_THREADS) --kit-lib $(FLAT_KIT_LIB) --macro-libs $(FLAT_SRAM_LIBS) \
+		--netlists $(call flat_netlist,$(PARTITION)) $(call flat_netlist,$(TOP)) \
+		$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,--spef $(corner) $(call flat_spef,$(TOP),$(corner)) $(call flat_spef,$(PARTITION),$(corner)))

@@ -1,4 +1,4 @@
-FLAT_DIR = build/flat
+FLAT_DIR ?= build/flat
 SIGNOFF_DIR ?= build/signoff
 FLAT_STAGE ?= 6_final
 FLAT_PARTITION_DB ?= $(firstword $(wildcard $(ECO_RESULTS)/$(FLAT_STAGE).odb) $(call results,$(PARTITION))/$(FLAT_STAGE).odb)
@@ -7,7 +7,7 @@ FLAT_FLOORPLAN_DB ?= $(call results,$(PARTITION))/2_floorplan.odb
 FLAT_CLOCKS ?= $(if $(filter 1_% 2_% 3_%,$(FLAT_STAGE)),ideal,propagated)
 FLAT_VIEWS ?= auto
 FLAT_MODES = func shift
-FLAT_CORNERS = ss_100C_1v60 ff_n40C_1v95
+FLAT_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 FLAT_THREADS = 2
 FLAT_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 FLAT_SRAM_LIBS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lib)
@@ -53,14 +53,17 @@ $(FLAT_RUN)/$(1)/$(2)/timing.tsv: $(FLAT_VIEW_FILES) $(FLAT_SCRIPTS) constraints
 endef
 $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_rule,$(mode),$(corner)))))
 
-.PHONY: flat-timing clock-report check-targets targets-selftest
+# Both verdicts also fail on a session or a section that is missing.
+FLAT_REPORT = $(PYTHON) scripts/check_targets.py --flat-run $(FLAT_RUN) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS)
+
+.PHONY: flat-timing clock-report check-targets targets-selftest port-budgets
 flat-timing: $(FLAT_SESSIONS)
 	@cat $(FLAT_SESSIONS:.tsv=.txt)
-	@! grep -q "	FAIL" $(FLAT_SESSIONS) || { echo "flat timing: a check fails in $(FLAT_RUN)"; exit 1; }
+	$(FLAT_REPORT) --report timing
 
 clock-report: $(FLAT_SESSIONS)
 	@cat $(subst timing.tsv,clocks.txt,$(FLAT_SESSIONS))
-	@! grep -q "^check	.*	FAIL$$" $(subst timing.tsv,clocks.tsv,$(FLAT_SESSIONS)) || { echo "clock report: a target is missed in $(FLAT_RUN)"; exit 1; }
+	$(FLAT_REPORT) --report clocks
 
 TARGET_INPUTS = --floorplan-db $(FLAT_FLOORPLAN_DB) --partition-db $(FLAT_PARTITION_DB) --top-db $(FLAT_TOP_DB) \
 	--signoff-dir $(SIGNOFF_DIR) --sessions $(FLAT_RUN) --sdc $(foreach mode,$(FLAT_MODES),constraints/$(TOP)/$(mode).sdc)
@@ -68,11 +71,15 @@ TARGET_INPUTS = --floorplan-db $(FLAT_FLOORPLAN_DB) --partition-db $(FLAT_PARTIT
 check-targets: $(FLAT_SESSIONS)
 	$(PYTHON) scripts/check_targets.py $(TARGET_INPUTS)
 
+port-budgets:
+	$(PYTHON) scripts/check_targets.py --port-budgets
+
 # the flat checks without the partitions' parasitics and on tightened
 # limits, then the target checks on bad inputs
 FLAT_SELFTEST = $(FLAT_DIR)/selftest/$(notdir $(FLAT_RUN))
 FLAT_TIGHT = FLAT_PARTITION_SPEF= FLAT_MARGIN_NS=50 CLOCK_UNCLOCKED_SINKS=-1 CLOCK_PARTITION_INSERTION=0.001 \
-	CLOCK_BLOCK_INSERTION=0.001 CLOCK_PARTITION_SKEW=0.001 CLOCK_BLOCK_SKEW=0.001 CLOCK_DAC_TO_PIN=0.001
+	CLOCK_BLOCK_INSERTION=0.001 CLOCK_PARTITION_SKEW=0.001 CLOCK_BLOCK_SKEW=0.001 CLOCK_DAC_TO_PIN=0.001 \
+	CLOCK_MEAN_OFFSET=-1 CLOCK_PIN_SLEW=0.001
 $(FLAT_SELFTEST)/timing.tsv: $(FLAT_VIEW_FILES) $(FLAT_SCRIPTS) constraints/$(TOP)/func.sdc
 	rm -f $@
 	mkdir -p $(@D)
