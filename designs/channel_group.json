@@ -45,7 +45,7 @@
       "tb/lemhi_monitors.sv",
       "tb/front_end_model.sv",
       "tb/relay_port_model.sv",
-      "tb/lemhi_roc_bind.sv",
+      "tb/partition_bench.sv",
       "tb/lemhi_roc_tb.sv"
     ],
     "inc": [],

@@ -334,6 +334,12 @@ and the two-flop release of the reset synchronizers. Eight edges are enough
 for every such chain, so no control output is unknown after a reset of that
 length.
 
+With ``scan_mode`` at 1 the pin drives every reset directly. A low pulse on
+``rst_n`` then clears every register that has a reset even when no clock edge
+falls within it, so a conversion cut by the pulse writes no hit and every hit
+buffer is empty when the pin rises. The data stages without a reset keep their
+values.
+
 No port accepts a transfer while the logic behind it is in reset. The receivers
 assert ``relay_rx_hold``, and a frame sent anyway is lost. The transmitters
 hold ``relay_tx`` at 1. The hit link and the configuration bus are idle, and

@@ -106,6 +106,13 @@ def basic_case():
              channel_address(40, 1), channel_address(5, 2), 0x002, 0x00F, 0x180]
     for index, address in enumerate(reads):
         case.read(3000 + READ_SPACING * index, address)
+
+    # hits written into the FIFO, then cleared by a write of the low byte
+    done = 3000 + READ_SPACING * len(reads)
+    case.read(done, 0x022)
+    case.read(done + READ_SPACING, 0x023)
+    case.write(done + 2 * READ_SPACING, 0x022, 0x00)
+    case.read(done + 3 * READ_SPACING, 0x022)
     return case.finish()
 
 

@@ -3,7 +3,8 @@ import dataclasses
 
 OWN_CHIP_ID = 5
 BROADCAST_ID = 255
-HIT_DEPTH = 4
+HIT_DEPTH = 6
+LINK_CREDITS = 4
 GROUPS = 4
 CHANNELS_PER_GROUP = 16
 PORTS = 4
@@ -225,7 +226,7 @@ class Group:
         self.reset_length = 2
         self.trigger_enable = 0
         self.channels = [Channel() for _ in range(CHANNELS_PER_GROUP)]
-        self.credits = HIT_DEPTH
+        self.credits = LINK_CREDITS
         self.stored = 0
         self.credit_returns = collections.deque()
         self.last_grant = CHANNELS_PER_GROUP - 1
@@ -293,6 +294,7 @@ class LemhiModel:
         self.counters = {("rx_err", p): 0 for p in range(PORTS)}
         self.counters.update({("tx_drop", p): 0 for p in range(PORTS)})
         self.counters[("relay_drop", 0)] = 0
+        self.counters[("hit_writes", 0)] = 0
         self.counter_changes = collections.defaultdict(list)
 
         # hit path
@@ -336,6 +338,8 @@ class LemhiModel:
             return ("tx_drop", (address - 0x18) >> 1)
         if address in (0x20, 0x21):
             return ("relay_drop", 0)
+        if address in (0x22, 0x23):
+            return ("hit_writes", 0)
         return None
 
     def count(self, key, cycle):
@@ -554,6 +558,7 @@ class LemhiModel:
                 self.groups[number].credit_returns.append(cycle + CREDIT_DELAY)
                 packet = hit_packet(self.chip_id, channel, timestamp, code, kind, lost)
                 self.fifo.append((cycle + FIFO_WRITE_DELAY, packet))
+                self.count(("hit_writes", 0), cycle + FIFO_WRITE_DELAY)
                 if len(self.fifo) > FIFO_DEPTH - 64:
                     raise CaseError(f"hit FIFO nearly full at cycle {cycle}")
                 break

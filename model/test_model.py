@@ -169,6 +169,38 @@ def test_counter_high_byte_is_captured_on_low_read():
     assert model.read_register(0x13, 1) == 0x01
 
 
+def test_hit_writes_counts_hits_and_clears_on_low_write():
+    events = [
+        Event("P", 100, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x101, 0x01))),
+        Event("D", 1000, (4, 9)),
+        Event("D", 1000, (20, 10)),
+        Event("D", 1050, (40, 11)),
+        Event("P", 1300, (0, config_packet(TYPE_READ, OWN_CHIP_ID, 0x022))),
+        Event("P", 1600, (0, config_packet(TYPE_READ, OWN_CHIP_ID, 0x023))),
+        Event("P", 1900, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x023, 0x55))),
+        Event("P", 2200, (0, config_packet(TYPE_READ, OWN_CHIP_ID, 0x022))),
+        Event("P", 2500, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x022, 0x55))),
+        Event("P", 2800, (0, config_packet(TYPE_READ, OWN_CHIP_ID, 0x022))),
+        Event("E", 5000),
+    ]
+    departures, model = predict(events)
+    replies = [field(packet, 20, 8) for _, port, packet in departures if field(packet, 0, 2) == TYPE_READ]
+    assert replies == [3, 0, 3, 0]
+    assert model.counters[("hit_writes", 0)] == 0
+
+
+def test_hit_writes_saturates_and_shares_the_holding_register():
+    model = LemhiModel()
+    model.counters[("hit_writes", 0)] = 0xFFFF
+    model.count(("hit_writes", 0), 0)
+    assert model.counters[("hit_writes", 0)] == 0xFFFF
+    model.counters[("hit_writes", 0)] = 0x0123
+    assert model.read_register(0x22, 1) == 0x23
+    model.counters[("hit_writes", 0)] = 0x0400
+    assert model.read_register(0x23, 2) == 0x01
+    assert model.read_register(0x21, 3) == 0x01
+
+
 def test_period_loads_whole_on_last_byte():
     model = LemhiModel()
     for address, data in ((0x04, 0x10), (0x05, 0x27), (0x06, 0x00)):

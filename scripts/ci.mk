@@ -1,6 +1,6 @@
-# checks of every landing: function sign-off of both levels, the partition
-# through global placement, the top through floorplan, early sign-off and the
-# floorplan rules
+# checks of every landing: function sign-off of both levels, the bench's FIFO
+# rate on a slowed collector, the partition through global placement, the top
+# through floorplan, early sign-off and the floorplan rules
 
 CI_DIR = build/ci
 CI_VIEWS = $(CI_DIR)/views
@@ -11,7 +11,7 @@ CI_SRAM_VIEWS = $(foreach sram,$(SRAMS),$(CI_VIEWS)/$(sram).lef $(CI_VIEWS)/$(sr
 
 .PHONY: ci ci-model ci-function ci-early ci-floorplan ci-selftest
 
-ci: ci-model ci-function ci-flow ci-early ci-floorplan ci-selftest
+ci: ci-model ci-function bench-selftest ci-flow ci-early ci-floorplan ci-selftest
 	@echo "CI: every check passed"
 
 ci-model:

@@ -8,7 +8,7 @@ CHANNEL_GROUP_CHAINS ?= $(call SIM_RESULTS,channel_group)/scan_chains.txt
 LEMHI_ROC_NETLIST ?= $(call SIM_FINAL,lemhi_roc)
 LEMHI_ROC_CHAINS ?= $(call SIM_RESULTS,lemhi_roc)/scan_chains.txt
 
-.PHONY: scan-sim-channel_group scan-sim-lemhi_roc reset-sim-channel_group reset-sim-lemhi_roc sim-selftest
+.PHONY: scan-sim-channel_group scan-sim-lemhi_roc reset-sim-channel_group reset-sim-lemhi_roc sim-selftest bench-selftest
 
 scan-sim-channel_group:
 	$(SIM_ROOT)/scripts/scan_sim --netlist $(CHANNEL_GROUP_NETLIST) --chains $(CHANNEL_GROUP_CHAINS) \
@@ -47,3 +47,31 @@ sim-selftest:
 	grep -q '^unknown afe_sample' $(SIM_BUILD)/selftest/reset.log
 	grep -E '^RESET FAIL' $(SIM_BUILD)/selftest/reset.log
 	@echo "sim-selftest: both checks fail on their broken inputs"
+
+# The FIFO rate of the workload run must fail on a copy of the RTL whose
+# collector takes a hit only every other cycle.
+BENCH_SELFTEST_DIR ?= $(SIM_ROOT)/build/bench_selftest
+KIT_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/verilog
+TOP_DESIGN = $(SIM_ROOT)/designs/lemhi_roc.json
+TOP_RTL = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["files"]))')
+TOP_BENCH = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(TOP_DESIGN)"))["bench"]["files"]))')
+
+bench-selftest:
+	rm -rf $(BENCH_SELFTEST_DIR)
+	mkdir -p $(BENCH_SELFTEST_DIR)/rtl
+	cp $(SIM_ROOT)/rtl/*.sv $(BENCH_SELFTEST_DIR)/rtl/
+	sed -i 's/assign take = grant_found && space;/assign take = grant_found \&\& space \&\& !hit_valid;/' \
+	  $(BENCH_SELFTEST_DIR)/rtl/hit_collector.sv
+	! cmp -s $(SIM_ROOT)/rtl/hit_collector.sv $(BENCH_SELFTEST_DIR)/rtl/hit_collector.sv
+	cd $(SIM_ROOT) && verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" --Mdir $(BENCH_SELFTEST_DIR)/obj --top-module lemhi_roc_tb -o bench \
+	  $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v $(wildcard $(SRAM_MODELS)/sky130_sram_*_32x*_8.v) \
+	  $(patsubst rtl/%,$(BENCH_SELFTEST_DIR)/rtl/%,$(TOP_RTL)) $(TOP_BENCH) > $(BENCH_SELFTEST_DIR)/build.log 2>&1
+	cd $(SIM_ROOT) && $(BENCH_SELFTEST_DIR)/obj/bench +test=workload +period_ns=12.5 > $(BENCH_SELFTEST_DIR)/workload.log
+	grep '^FIGURE fifo_hits_per_cycle' $(BENCH_SELFTEST_DIR)/workload.log
+	grep 'BENCH ERROR \[FIGURE\].*fifo_hits_per_cycle' $(BENCH_SELFTEST_DIR)/workload.log
+	grep '^BENCH FAIL' $(BENCH_SELFTEST_DIR)/workload.log
+	! grep -q '^BENCH PASS' $(BENCH_SELFTEST_DIR)/workload.log
+	@echo "bench-selftest: the workload run fails on the FIFO rate of the slowed collector"

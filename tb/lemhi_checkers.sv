@@ -2,7 +2,8 @@
 
 // library checkers after "OVL-compatible SVA checker library in practice: parameters, coverage and bind" and
 // "SVA in UVM verification in practice: assertion design, attachment and debugging" (titles translated from
-// Chinese). They are attached by bind with named connections, and test_expr is what must hold.
+// Chinese). They are instantiated beside the design on its port signals, with named connections, and
+// test_expr is what must hold.
 
 module lemhi_assert_always #(
   parameter string severity_level = "error",

@@ -44,6 +44,22 @@ module lemhi_roc_tb;
     .scan_out(scan_out)
   );
 
+  block_port_monitor u_port_monitor (
+    .clk(clk),
+    .rst_n(rst_n),
+    .relay_tx(relay_tx),
+    .relay_rx_hold(relay_rx_hold),
+    .afe_dac(afe_dac),
+    .afe_sample(afe_sample),
+    .afe_reset(afe_reset),
+    .afe_trim(afe_trim)
+  );
+
+  // a fifth copy of the partition, driven on its own ports
+  partition_bench u_partition (
+    .clk(clk)
+  );
+
   for (genvar c = 0; c < 64; c++) begin : g_front_end
     front_end_model #(.CHANNEL(c)) u_model (
       .clk(clk),
@@ -96,6 +112,7 @@ module lemhi_roc_tb;
   localparam int RX_ERR_ADDR = 'h10;
   localparam int TX_DROP_ADDR = 'h18;
   localparam int RELAY_DROP_ADDR = 'h20;
+  localparam int HIT_WRITES_ADDR = 'h22;
   localparam int ALL_GROUPS = 'h100;
   localparam int RESET_LEN = 'h00;
   localparam int GROUP_TRIG_EN = 'h01;
@@ -125,8 +142,6 @@ module lemhi_roc_tb;
   int periodic_deadline = 0;
   int periodic_port = 0;
   int periodic_log[$];
-  bit monitor_periodic[4][int];
-  int log_checked[4];
 
   function automatic void periodic_change(int port, int interval);
     if (periodic_next >= 0)
@@ -157,10 +172,6 @@ module lemhi_roc_tb;
     periodic_pending = 1'b0;
     periodic_waiting = 1'b0;
     periodic_log.delete();
-    for (int g = 0; g < port_count; g++) begin
-      monitor_periodic[g].delete();
-      log_checked[g] = 0;
-    end
   endfunction
 
   function automatic void log_pulse(int pulse);
@@ -257,7 +268,6 @@ module lemhi_roc_tb;
   int unsure_requests[64][$];
   int refused_idle = 0;
   int conversion_count[64];
-  int external_expected[4][$];
   bit [63:0] replies[4][$];
   bit [63:0] relayed[4][$];
   bit engine_on = 1'b1;
@@ -283,19 +293,11 @@ module lemhi_roc_tb;
     for (int c = 0; c < channel_count; c++)
       conversion_count[c] = 0;
     for (int p = 0; p < port_count; p++) begin
-      external_expected[p].delete();
-      periodic_pulses[p].delete();
-      external_pulses[p].delete();
       replies[p].delete();
       relayed[p].delete();
       received[p].delete();
-      group_hit_cycle[p].delete();
-      group_hits[p] = 0;
     end
     conversions.delete();
-    fifo_write_cycle.delete();
-    fifo_seen_full = 1'b0;
-    fifo_max_fill = 0;
     reset_mirrors();
   endfunction
 
@@ -429,43 +431,6 @@ module lemhi_roc_tb;
       periodic_waiting = 1'b0;
       if (periodic_channels() > 0)
         report("error", "TRIGGER", $sformatf("no periodic trigger within %0d cycles of the start", periodic_target));
-    end
-
-    // trigger pulses at the partition ports, where they can be seen
-    for (int g = 0; g < port_count; g++) begin
-      if (!group_monitor_present[g])
-        continue;
-      while (periodic_pulses[g].size() > 0 && periodic_pulses[g][0] + 3 <= cycle) begin
-        int pulse;
-        bit known;
-        pulse = periodic_pulses[g].pop_front();
-        monitor_periodic[g][pulse] = 1'b1;
-        known = 1'b0;
-        foreach (periodic_log[i])
-          if (periodic_log[i] == pulse - 1)
-            known = 1'b1;
-        if (!known && !periodic_pending && !periodic_waiting)
-          report("error", "TRIGGER", $sformatf("trig_periodic of group %0d in cycle %0d, none expected", g, pulse));
-      end
-      while (log_checked[g] < periodic_log.size() && periodic_log[log_checked[g]] + 4 <= cycle) begin
-        if (!monitor_periodic[g].exists(periodic_log[log_checked[g]] + 1))
-          report("error", "TRIGGER", $sformatf("no trig_periodic at group %0d in cycle %0d", g,
-                                               periodic_log[log_checked[g]] + 1));
-        log_checked[g]++;
-      end
-      while (external_pulses[g].size() > 0) begin
-        int pulse;
-        pulse = external_pulses[g].pop_front();
-        if (external_expected[g].size() == 0 || external_expected[g][0] != pulse)
-          report("error", "TRIGGER", $sformatf("trig_external of group %0d in cycle %0d, expected %s", g, pulse,
-                 external_expected[g].size() == 0 ? "none" : $sformatf("cycle %0d", external_expected[g][0])));
-        if (external_expected[g].size() > 0 && external_expected[g][0] <= pulse)
-          void'(external_expected[g].pop_front());
-      end
-      if (external_expected[g].size() > 0 && external_expected[g][0] < cycle - 1) begin
-        report("error", "TRIGGER", $sformatf("no trig_external at group %0d in cycle %0d", g, external_expected[g][0]));
-        void'(external_expected[g].pop_front());
-      end
     end
 
     for (int c = 0; c < channel_count; c++) begin
@@ -622,9 +587,6 @@ module lemhi_roc_tb;
       for (int c = 0; c < channel_count; c++)
         if (type_enabled(c, 2))
           requests[c].push_back('{cycle + 4, 2, 1'b0});
-      for (int g = 0; g < port_count; g++)
-        if (group_monitor_present[g])
-          external_expected[g].push_back(cycle + 3);
     end
     fork
       begin
@@ -905,18 +867,64 @@ module lemhi_roc_tb;
     int fewest;
     int most;
     int total;
+    int read_at[4] = '{0, 66, 858, 924};
+    int first_read;
+    int base;
+    int bytes[4];
+    int written[2];
+    int between;
 
     strict_take = 1'b0;
+    cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 1);
+    cfg_sync(0);
+
+    // FIFO write rate. Every channel fires with the upstream port held, so hits wait in all groups and the
+    // FIFO fills without a pause. HIT_WRITES is read on port 1 early and late in its first 1,024 writes.
+    hold_to_dut[0] = 1'b1;
+    base = send_started[1].size();
+    first_read = absolute + 4;
+    foreach (read_at[i])
+      send_queue[1].push_back(packet_frame(config_packet(TYPE_READ, own_id, HIT_WRITES_ADDR + i % 2, 0), 0,
+                                           first_read + read_at[i]));
+    start = cycle;
+    for (int c = 0; c < channel_count; c++)
+      next_disc[c] = start + 2;
+    while (cycle < start + 1000) begin
+      for (int c = 0; c < channel_count; c++)
+        if (cycle >= next_disc[c]) begin
+          disc(c, (c * 5 + 3 + count[c] * 37) & 255);
+          count[c]++;
+          next_disc[c] = cycle + 13 + c % 3;
+        end
+      step();
+    end
+    foreach (read_at[i])
+      wait_reply(1, HIT_WRITES_ADDR + i % 2, bytes[i]);
+    written[0] = bytes[0] | bytes[1] << 8;
+    written[1] = bytes[2] | bytes[3] << 8;
+    between = send_started[1][base + 2].start - send_started[1][base].start;
+    value = real'(written[1] - written[0]) / real'(between);
+    $display("note: HIT_WRITES read %0d and %0d with the read commands %0d cycles apart", written[0], written[1], between);
+    $display("FIGURE fifo_hits_per_cycle %.3f", value);
+    if (written[0] == 0 || written[1] >= 1024)
+      report("error", "FIGURE", $sformatf("HIT_WRITES read %0d and %0d, not both within the FIFO's first 1,024 writes",
+                                          written[0], written[1]));
+    if (value < 1.0)
+      report("error", "FIGURE", $sformatf("fifo_hits_per_cycle %.3f, the FIFO must take one hit a cycle", value));
+    else if (value > 1.0)
+      report("error", "FIGURE", $sformatf("fifo_hits_per_cycle %.3f, HIT_WRITES counts more writes than cycles", value));
+
+    // port rates, with relay traffic on every port and all groups loaded
+    apply_reset(8);
+    hold_to_dut[0] = 1'b0;
+    reset_tracking();
+    for (int p = 0; p < port_count; p++)
+      frame_starts[p].delete();
     cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 1);
     cfg_sync(0);
     for (int i = 0; i < 40; i++)
       for (int p = 0; p < port_count; p++)
         send_tracked(p);
-
-    // all groups loaded
-    fifo_write_cycle.delete();
-    fifo_figure_name = "fifo_hits_per_cycle";
-    fifo_figure_count = 1000;
     start = cycle;
     for (int c = 0; c < channel_count; c++) begin
       next_disc[c] = start + 2;
@@ -944,13 +952,6 @@ module lemhi_roc_tb;
     $display("note: each channel took %0d to %0d triggers in %0d cycles", fewest, most, cycle - start);
     if (4 * channel_count * fewest < 3 * total)
       report("error", "HITS", $sformatf("a channel took only %0d of %0d triggers with all channels loaded", fewest, total));
-
-    if (!fifo_monitor_present)
-      $display("note: fifo_hits_per_cycle not measured in this build, it has no hit_fifo instance to bind");
-    else if (fifo_write_cycle.size() < 1000)
-      report("error", "FIGURE", $sformatf("only %0d FIFO writes", fifo_write_cycle.size()));
-    else if (fifo_figure < 1.0)
-      report("error", "FIGURE", $sformatf("fifo_hits_per_cycle %.3f, the FIFO must take one hit a cycle", fifo_figure));
 
     // ports, back to back
     tx_worst = 0.0;
@@ -983,40 +984,6 @@ module lemhi_roc_tb;
     $display("note: workload stops with %0d hits and %0d relayed packets not yet sent upstream", outstanding_hits(),
              120 - track_delivered[1][0] - track_delivered[2][0] - track_delivered[3][0]);
 
-    // one group loaded
-    for (int p = 0; p < port_count; p++)
-      send_queue[p].delete();
-    step(70);
-    apply_reset(8);
-    reset_tracking();
-    strict_take = 1'b0;
-    cfg_write(0, group_addr(2, GROUP_TRIG_EN), 1);
-    cfg_sync(0);
-    start = cycle;
-    for (int c = 32; c < 48; c++)
-      next_disc[c] = start + 2;
-    while (cycle < start + 700) begin
-      for (int c = 32; c < 48; c++)
-        if (cycle >= next_disc[c]) begin
-          disc(c, (c * 9 + count[c] * 17) & 255);
-          count[c]++;
-          next_disc[c] = cycle + 13;
-        end
-      step();
-    end
-    if (!group_monitor_present[2]) begin
-      $display("note: group_hits_per_cycle not measured in this build, it has no channel_group instance to bind");
-    end else if (group_hit_cycle[2].size() < 500) begin
-      report("error", "FIGURE", $sformatf("group 2 sent only %0d hits", group_hit_cycle[2].size()));
-    end else begin
-      value = 500.0 / real'(group_hit_cycle[2][499] - group_hit_cycle[2][0] + 1);
-      $display("FIGURE group_hits_per_cycle %.3f", value);
-      if (value < 1.0)
-        report("error", "FIGURE", $sformatf("group_hits_per_cycle %.3f, a group must send one hit a cycle", value));
-    end
-    for (int g = 0; g < port_count; g++)
-      if (g != 2 && group_hits[g] != 0)
-        report("error", "HITS", $sformatf("group %0d sent hits with its triggers off", g));
     $display("note: workload leaves %0d hits inside the block", outstanding_hits());
     for (int c = 0; c < channel_count; c++)
       expected[c].delete();
@@ -1709,8 +1676,6 @@ module lemhi_roc_tb;
     for (int c = 0; c < channel_count; c++)
       if (last_start[c] > last_conversion)
         last_conversion = last_start[c];
-    if (fifo_monitor_present && !fifo_seen_full)
-      report("error", "HIT_FIFO", "the FIFO never filled");
 
     // the odd channels then keep 0 to 6 hits, and a full buffer refuses one more trigger
     for (int c = 0; c < channel_count; c++)
@@ -1727,8 +1692,6 @@ module lemhi_roc_tb;
       held += stored[c];
     $display("note: %0d hits held in the block, the even channels took their last trigger in cycle %0d", outstanding_hits(),
              last_conversion);
-    if (fifo_monitor_present)
-      $display("note: at most %0d hits stored in the FIFO", fifo_max_fill);
 
     // the FIFO, the receive queues and the upstream frame register are full, the hit buffers as set
     if (outstanding_hits() != held)
@@ -1736,7 +1699,10 @@ module lemhi_roc_tb;
     if (refused_idle == 0)
       report("error", "HITS", "no idle channel refused a trigger with its hit buffer full");
 
-    // the channel status registers, read on a downstream port
+    // the FIFO filled once and the upstream frame register took one packet, then the channel status
+    // registers, all read on a downstream port
+    addresses = '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1};
+    values = '{(1024 + 1) & 'hff, (1024 + 1) >> 8};
     for (int c = 0; c < channel_count; c++) begin
       addresses.push_back(group_addr(c / 16, channel_reg(c % 16, 2)));
       values.push_back((lost_requests[c].size() > 0 ? 'h10 : 0) | (stored[c] << 1));
@@ -1756,6 +1722,14 @@ module lemhi_roc_tb;
                                             1024 + 16 + 1 + channel_count * HIT_DEPTH));
     hold_to_dut[0] = 1'b0;
     wait_hits(1500 * 66);
+
+    // every hit passed the FIFO once, and only a write of the low byte clears the count
+    expect_reads(1, '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1}, '{hits_matched & 'hff, hits_matched >> 8});
+    cfg_write(1, HIT_WRITES_ADDR + 1, 'h5a);
+    expect_reads(1, '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1}, '{hits_matched & 'hff, hits_matched >> 8});
+    cfg_write(1, HIT_WRITES_ADDR, 'h5a);
+    expect_reads(1, '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1}, '{0, 0});
+    expect_quiet("fifo_full");
   endtask
 
   task automatic test_resets();
@@ -1977,20 +1951,6 @@ module lemhi_roc_tb;
       replay_case(names[i]);
   endtask
 
-  function automatic void note_missing_monitors();
-    string groups = "";
-    for (int g = 0; g < port_count; g++)
-      if (!group_monitor_present[g])
-        groups = {groups, $sformatf(" %0d", g)};
-    if (groups != "")
-      $display({"note: partition port checks (timestamp, trigger pulses, credits, configuration port) skipped for group",
-                groups, ", no channel_group instance to bind in this build"});
-    if (!fifo_monitor_present)
-      $display("note: hit FIFO checks (write strobe, free count, order) skipped, no hit_fifo instance to bind in this build");
-    if (!bus_monitor_present)
-      $display("note: configuration bus checks skipped, no config_unit instance to bind in this build");
-  endfunction
-
   // each test runs in its own process, because Verilator compiles one process that holds every test
   // for many minutes
   string test_names[$] = '{"workload", "hitlink", "sar", "broadcast", "heldport", "resync", "reachable", "config",
@@ -2080,7 +2040,7 @@ module lemhi_roc_tb;
     end
     apply_reset(10);
     checker_self_test();
-    note_missing_monitors();
+    tests_started = 1'b1;
     foreach (test_names[i])
       if (test_names[i] == test_name)
         running = i;
@@ -2088,6 +2048,7 @@ module lemhi_roc_tb;
       report("error", "BENCH", $sformatf("unknown test %s", test_name));
     else
       wait (finished);
+    wait (!partition_busy);
     step(4);
     if (engine_on && outstanding_hits() > 0)
       report("error", "HITS", $sformatf("%0d hits expected but never seen", outstanding_hits()));

@@ -117,23 +117,8 @@ package lemhi_tb_pkg;
   int last_start[64] = '{default: -1000};
   int last_busy_end[64] = '{default: -1000};
 
-  // group port monitors
-  bit group_monitor_present[4] = '{default: 1'b0};
-  int periodic_pulses[4][$];
-  int external_pulses[4][$];
-  int group_hits[4] = '{default: 0};
-  int group_hit_cycle[4][$];
-
-  // hit FIFO monitor
-  bit fifo_monitor_present = 1'b0;
-  int fifo_write_cycle[$];
-  bit fifo_seen_full = 1'b0;
-  string fifo_figure_name = "";
-  int fifo_figure_count = 1000;
-  real fifo_figure = 0.0;
-  int fifo_max_fill = 0;
-
-  // configuration bus monitor
-  bit bus_monitor_present = 1'b0;
+  // partition bench, run beside the block's own test
+  bit tests_started = 1'b0;
+  bit partition_busy = 1'b0;
 
 endpackage

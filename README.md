@@ -9,9 +9,10 @@ configuration. It is built in sky130hd at 80 MHz as two levels: four copies of t
 
 <img src="runs/lemhi_roc_routed.png" width="600" alt="lemhi_roc routed, partitions along the north edge, SRAMs along the south">
 
-**Status: not signed off.** `channel_group` reaches SIGNOFF OPEN, with every check passing but `design`, which
-stands on a `tool:` row of signoff/pending (the check counts every `bind` statement of the bench as reaching inside
-the design, while the requirements let the bench attach its checkers by bind). The top `lemhi_roc` is routed to GDS
+**Status: not signed off.** The last whole run of `channel_group` reached SIGNOFF OPEN, open only on `design`
+because the bench then bound its checkers into the design. The bench now keeps its checkers on the ports of the block
+and of a fifth copy of the partition, and `design`, `bench`, `coverage` and `mutants` pass at both levels
+(runs/bench.rst). The whole run has not been repeated since. The top `lemhi_roc` is routed to GDS
 with its own clock tree and its last whole sign-off run ended SIGNOFF FAIL: 21 checks pass, DRC and LVS among them,
 and the misses (SRAM input slew, 12 relay capture clock pins, hold on afe_comp against the locked pin minimum, and two
 items of the equivalence checks) stand in signoff/pending with their figures.
@@ -41,18 +42,18 @@ and are estimates.
 | channels between partitions | <= 30 um | 29.9 um | 15 |
 | block aspect | about 2:1, long edge north | 3,093.0 x 1,661.1 um, 1.86:1 | 15 |
 | static IR drop per rail | 3% (1.0% partition + 2.0% top) | partition 0.008%, top 0.516% | 13, 15 with corrected feed points |
-| FIFO throughput | 1 hit a cycle | bench_fifo_hits_per_cycle 1.000 | bench, 664f30e |
+| FIFO throughput | 1 hit a cycle | bench_fifo_hits_per_cycle 1.000, from two HIT_WRITES reads | bench |
 | relay ports | 66 cycles a packet each way | 66.00 tx, 66.00 rx | bench, 664f30e |
-| one group loaded | 1 hit a cycle | bench_group_hits_per_cycle 1.000 | bench, 664f30e |
-| mutants | 26 of 30, 14 of 20 control | top 30/30 and 20/20, partition 28/30 and 19/20 | 664f30e |
-| coverage | 90% lines and branches | top 99.7/98.9%, partition 100/99.0% | 664f30e |
+| one group loaded | 1 hit a cycle | bench_group_hits_per_cycle 1.000, on the partition's hit_valid | bench |
+| mutants | 26 of 30, 14 of 20 control | top 30/30 and 20/20, partition 30/30 and 20/20 | bench |
+| coverage | 90% lines and branches | top 99.7/99.2%, partition 100/100% | bench |
 | DRC, LVS, antennas | clean | clean at both levels | 13, 15 |
 
 ## Using the repository
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its constraint and floorplan checks, the top through floorplan, `signoff run --early` at both levels, and a check that the floorplan check fails on broken settings |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its constraint and floorplan checks, the top through floorplan, `signoff run --early` at both levels, and checks that the floorplan check fails on broken settings and the bench's FIFO rate on a slowed collector |
 | `make signoff` | rebuilds both levels from RTL to GDS with the ECOs, runs `signoff run` on each, the scan-shift and four-state reset simulations, flat timing, the clock report and the target checks (hours; outside CI) |
 | `make handoff` | writes the hand-off views of the top to build/handoff/: GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of each mode |
 | `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `eco-channel_group` | one level through one flow stage, from the saved database of the stage before |
@@ -69,7 +70,7 @@ Python 3 with pytest and docutils. `.ci/run` installs the Python packages.
 | folder | contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
-| tb/ | the self-checking top-level testbench and its bound checkers |
+| tb/ | the self-checking top-level testbench, its port checkers and a bench of one partition on its own ports |
 | model/ | the Python reference model and the generator of tests/cases/ |
 | doc/ | the interface specification, the implementation plan, the design review table and the integration notes |
 | constraints/ | SDC by level and mode |
