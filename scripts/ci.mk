@@ -27,28 +27,23 @@ ci-function:
 # The top's synthesis and floorplan need a view of the partition. Here it comes
 # from the partition's global placement with an ideal clock, good enough for
 # constraints and floorplan but not for timing.
-$(CI_VIEWS)/$(PARTITION)_%.lib: $(CI_DB) flow/scripts/partition_views.tcl
+$(CI_VIEWS)/$(PARTITION)_%.lib: $(CI_DB) $(call content,flow/scripts/partition_views.tcl)
 	mkdir -p $(@D)
 	VIEW_CORNER=$* VIEW_DB=$< VIEW_DIR=$(@D) VIEW_PARASITICS=placement FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) \
 		flow/scripts/partition_views.tcl > $(@D)/$(PARTITION)_$*.log 2>&1
 
-$(CI_VIEWS)/$(PARTITION).lef: $(CI_VIEWS)/$(PARTITION)_slow.lib
+$(CI_VIEWS)/$(PARTITION).lef: $(CI_VIEWS)/$(PARTITION)_slow.lib $(call content,flow/scripts/lef_antenna.py)
 	$(PYTHON) flow/scripts/lef_antenna.py $(@D)/$(PARTITION)_abstract.lef $@
 
 $(CI_VIEWS)/%.lib: $(SRAM_KIT)/lib/%_TT_1p8V_25C.lib
 	mkdir -p $(@D)
 	sed '/max_transition *: *0.04 *;/d' $< > $@
 
-$(CI_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef
+$(CI_VIEWS)/%.lef: $(SRAM_KIT)/lef/%.lef $(call content,flow/scripts/lef_antenna.py)
 	mkdir -p $(@D)
 	$(PYTHON) flow/scripts/lef_antenna.py $< $@
 
-$(CI_DB):
-	$(MAKE) ci-flow
-
-$(CI_TOP_RESULTS)/2_floorplan.odb: $(CI_PARTITION_VIEWS) $(CI_SRAM_VIEWS)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(TOP)/config.mk \
-		WORK_HOME=$(CURDIR)/$(CI_TOP_WORK) NUM_CORES=$(NUM_CORES) MACRO_DIR=$(CURDIR)/$(CI_VIEWS) floorplan
+$(eval $(call flow_stages,$(TOP),$(CI_TOP_WORK),MACRO_DIR=$(CURDIR)/$(CI_VIEWS),$(CI_PARTITION_VIEWS) $(CI_SRAM_VIEWS)))
 
 ci-early: $(CI_TOP_RESULTS)/2_floorplan.odb
 	signoff run -j $(NUM_CORES) signoff/$(PARTITION).toml --early $(CI_DB) --out build/signoff/ci-early-$(PARTITION)

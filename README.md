@@ -64,6 +64,12 @@ Python 3 with pytest and docutils. `.ci/run` installs the Python packages.
 
 `build/` holds every result and is never committed. A stage is rebuilt by `make` from the committed files.
 
+`make` runs a flow stage, an ECO or a set of views again only when the content of its inputs changes: the settings
+it reads from flow/, the files they name (RTL, SDC, hook scripts, partition and SRAM views) and the database of the
+stage before. Each stage keeps this list with sha256 sums in build/LEVEL/stamps/, so a kept build/ folder under a
+fresh checkout is reused, while a stage whose database is missing runs again. A missing stamp is written with the
+earliest date and keeps the results found, so a stage is forced by deleting its results, not its stamp.
+
 ## Layout of the repository
 
 | folder | contents |
@@ -87,6 +93,4 @@ signoff/pending lists every miss that a sign-off run reports, with its figure. B
   partition registers rather than to the pin target.
 - The top's electrical and clock-slew misses need an ECO on its routed database, which is not written yet.
 - The block is 1,661 um tall, not the plan's 1,595 um, because the partition came out at 666 um.
-- `make` redoes a flow stage whenever an input is newer than its output. It does not compare content, so a fresh
-  checkout over a kept build/ folder rebuilds everything.
 
