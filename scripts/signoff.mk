@@ -23,7 +23,7 @@ FLAT_VIEW_FILES = $(foreach level,$(LEVELS),$(call flat_netlist,$(level)) \
 	$(if $(filter signoff,$(call flat_source,$(level))),$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))))
 
 define flat_views
-$(call flat_own,$(1))/final.v: $(2) scripts/level_views.tcl
+$(call flat_own,$(1))/final.v: $(2) $(call content,scripts/level_views.tcl)
 	mkdir -p $$(@D)
 	VIEW_DB=$$< VIEW_DIR=$$(@D) VIEW_LIBS="$(FLAT_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(3)" FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -threads $(FLAT_THREADS) scripts/level_views.tcl > $$(@D)/views.log 2>&1
@@ -34,7 +34,7 @@ $(eval $(call flat_views,$(TOP),$(FLAT_TOP_DB),$(MACRO_DIR)/$(PARTITION)_slow.li
 # one session for each mode and corner
 FLAT_RUN = $(FLAT_DIR)/$(FLAT_STAGE)_$(call flat_source,$(PARTITION))-$(call flat_source,$(TOP))_$(FLAT_CLOCKS)
 FLAT_SESSIONS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT_RUN)/$(mode)/$(corner)/timing.tsv))
-FLAT_SCRIPTS = scripts/flat_timing.tcl scripts/clock_report.tcl constraints/$(TOP)/ports.sdc $(FLAT_SRAM_LIBS)
+FLAT_SCRIPTS = $(call content,scripts/flat_timing.tcl scripts/clock_report.tcl constraints/$(TOP)/ports.sdc) $(FLAT_SRAM_LIBS)
 
 flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_OUT=$(CURDIR)/$(3) FLAT_ROOT=$(CURDIR) \
 	FLAT_SDC=constraints/$(TOP)/$(1).sdc \
@@ -46,7 +46,7 @@ flat_session = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_O
 # A session that finds negative slack still writes its tables. Only a
 # session that stops early leaves no timing.tsv.
 define flat_rule
-$(FLAT_RUN)/$(1)/$(2)/timing.tsv: $(FLAT_VIEW_FILES) $(FLAT_SCRIPTS) constraints/$(TOP)/$(1).sdc
+$(FLAT_RUN)/$(1)/$(2)/timing.tsv: $(FLAT_VIEW_FILES) $(FLAT_SCRIPTS) $(call content,constraints/$(TOP)/$(1).sdc)
 	rm -f $$@
 	mkdir -p $$(@D)
 	$(call flat_session,$(1),$(2),$$(@D)); test -f $$@ || { tail -n 20 $$(@D)/session.log; exit 1; }
@@ -73,7 +73,7 @@ check-targets: $(FLAT_SESSIONS)
 FLAT_SELFTEST = $(FLAT_DIR)/selftest/$(notdir $(FLAT_RUN))
 FLAT_TIGHT = FLAT_PARTITION_SPEF= FLAT_MARGIN_NS=50 CLOCK_UNCLOCKED_SINKS=-1 CLOCK_PARTITION_INSERTION=0.001 \
 	CLOCK_BLOCK_INSERTION=0.001 CLOCK_PARTITION_SKEW=0.001 CLOCK_BLOCK_SKEW=0.001 CLOCK_DAC_TO_PIN=0.001
-$(FLAT_SELFTEST)/timing.tsv: $(FLAT_VIEW_FILES) $(FLAT_SCRIPTS) constraints/$(TOP)/func.sdc
+$(FLAT_SELFTEST)/timing.tsv: $(FLAT_VIEW_FILES) $(FLAT_SCRIPTS) $(call content,constraints/$(TOP)/func.sdc)
 	rm -f $@
 	mkdir -p $(@D)
 	$(call flat_session,func,ss_100C_1v60,$(@D),$(FLAT_TIGHT)); test -f $@ || { tail -n 20 $(@D)/session.log; exit 1; }
