@@ -31,9 +31,6 @@ signoff-simulations: $(ECO_RESULTS)/6_final.odb $(TOP_FINAL)
 signoff-checks:
 	$(MAKE) -k flat-timing clock-report check-targets targets-selftest
 
-$(call results,$(TOP))/6_final.odb: $(PARTITION_VIEWS) $(SRAM_VIEWS)
-	$(call orfs,$(TOP)) finish
-
 # one corner a session, so that each view keeps its own corner's delays
 HANDOFF_THREADS ?= $(NUM_CORES)
 handoff: $(TOP_FINAL) views $(FLAT_VIEW_FILES)
