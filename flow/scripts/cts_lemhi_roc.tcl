@@ -108,15 +108,20 @@ set tap_net $output
 
 # H-tree to the partition pins
 # Each half has its own root at the tap, and each branch buffer drives two
-# partition pins, so every path has the same two cells and wire length.
+# pin buffers, so every path has the same three cells and wire length. The
+# branch nets run 350 um each way and gather antenna diodes, so a buffer
+# beside each partition pin keeps the pin's slew low.
 foreach side {west east} branch [list $branch_west $branch_east] {
   set root_net [clock_net clk_htree_${side}_net]
   clock_buffer clk_htree_$side sky130_fd_sc_hd__clkbuf_16 $root_x $tap_y $tap_net $root_net
   set branch_nets($side) [clock_net clk_branch_${side}_net]
   clock_buffer clk_branch_$side sky130_fd_sc_hd__clkbuf_16 $branch $tap_y $root_net $branch_nets($side)
 }
-foreach iterm $partition_pins side {west west east east} {
-  $iterm connect $branch_nets($side)
+foreach iterm $partition_pins side {west west east east} index {0 1 2 3} {
+  lassign [centre [$iterm getBBox]] x y
+  set pin_net [clock_net clk_partition_${index}_net]
+  clock_buffer clk_partition_$index sky130_fd_sc_hd__clkbuf_16 $x [expr {$y - 6.0}] $branch_nets($side) $pin_net
+  $iterm connect $pin_net
 }
 
 proc centroid {iterms} {

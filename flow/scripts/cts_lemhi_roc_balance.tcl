@@ -38,6 +38,57 @@ proc mean_arrival {pins} {
   mean [lmap pin $pins { dict get [clock_arrival $pin] slow }]
 }
 
+# sinks far from their leaf
+# The tree builder hung a lockup latch on a leaf buffer 500 um away, which
+# slowed the clock edge at every sink of that leaf, so a sink more than
+# 150 um from its leaf buffer moves to the nearest leaf of the same tree.
+proc leaf_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} { return [$other getInst] }
+  }
+  return NULL
+}
+
+proc distance {inst iterm} {
+  lassign [centre [$inst getBBox]] x y
+  lassign [centre [$iterm getBBox]] sink_x sink_y
+  expr {abs($x - $sink_x) + abs($y - $sink_y)}
+}
+
+set leaves {}
+set sinks {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_leaf_*_clk_core_net* [$inst getName]]} continue
+  dict set leaves [$inst getName] $inst
+  foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm X] eq "NULL"
+        && [[[$iterm getInst] getMaster] findMTerm Y] eq "NULL"} {
+      lappend sinks $iterm
+    }
+  }
+}
+set moved 0
+foreach iterm $sinks {
+  set driver [leaf_driver $iterm]
+  if {$driver eq "NULL" || [distance $driver $iterm] <= 150.0} continue
+  regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] -> tree
+  set nearest $driver
+  dict for {name leaf} $leaves {
+    if {[string match clkbuf_leaf_*_$tree $name] && [distance $leaf $iterm] < [distance $nearest $iterm]} {
+      set nearest $leaf
+    }
+  }
+  if {$nearest eq $driver} continue
+  puts [format "%s moves from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$driver getName] \
+    [distance $driver $iterm] [$nearest getName] [distance $nearest $iterm]]
+  set net [[$nearest findITerm X] getNet]
+  $iterm disconnect
+  $iterm connect $net
+  incr moved
+}
+puts "$moved sinks moved to a nearer leaf"
+estimate_parasitics -placement
+
 # Each gate and its own tree come after the free registers. A late gate is
 # moved up the tree one buffer level at a time while its registers stay late
 # and the new driver is within 800 um, which lets the outer receive queues
