@@ -8,7 +8,8 @@ TOP = lemhi_roc
 LEVELS = $(PARTITION) $(TOP)
 STAGES = synth floorplan place cts route finish
 
-orfs = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+# The flow's do- steps of one stage must run in order, also under make -j.
+orfs = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/$(if $(2),$(2),build/$(1)) NUM_CORES=$(NUM_CORES) $(3)
 results = $(if $(2),$(2),build/$(1))/results/sky130hd/$(1)/base
 

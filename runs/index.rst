@@ -196,3 +196,14 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 206,810
      - `top <top.rst>`_
+   * - 16
+     - 8fa82eb, badc18f
+     - lemhi_roc
+     - GDS, ECO, sign-off
+     - +0.125
+     - 0.00
+     - +0.023
+     - 0
+     - 0
+     - 209,764
+     - `closure <closure.rst>`_
