@@ -190,7 +190,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach iterm [$previous getITerms] {
     if {[string match {scan_in*} [[$iterm getMTerm] getName]]} { set partition_pin $iterm }
   }
-  set first [lindex $order $chain 0]
   set last [lindex $order $chain end]
   lappend report "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength [lindex $order $chain]]"
 
@@ -205,8 +204,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       set previous [odb::dbNet_create $block "scan_[$partition getName]_$chain"]
       [$partition findITerm $pin_name] connect $previous
     }
+    # The latch stands below the partition's scan_out pin, among the top's
+    # registers, so that the tree builder hangs it on a leaf nearby.
     set lockup [odb::dbInst_create $block $lockup_master "scan_lockup_$chain"]
-    $lockup setLocation {*}[$first getLocation]
+    set pin_box [[$partition findITerm $pin_name] getBBox]
+    $lockup setLocation [$pin_box xMin] [expr {[[$partition getBBox] yMin] - 4 * [$lockup_master getHeight]}]
     $lockup setPlacementStatus PLACED
     [$lockup findITerm D] connect $previous
     [$lockup findITerm GATE_N] connect $clock

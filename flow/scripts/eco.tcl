@@ -84,12 +84,8 @@ global_route -end_incremental
 
 detailed_route -verbose 0 \
   -output_drc $::env(ECO_DIR)/eco_route_drc.rpt
-# Diodes go in with a margin, because the abstracts' antenna figures are the
-# flow's own and sign-off found a net 1% over after a repair without one.
-for {set round 0} {$round < 3} {incr round} {
-  set cells [llength [$block getInsts]]
-  repair_antennas -ratio_margin 30
-  if {[llength [$block getInsts]] == $cells} break
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+  repair_antennas
   detailed_route -verbose 0 \
     -output_drc $::env(ECO_DIR)/eco_route_drc.rpt
 }
