@@ -115,7 +115,10 @@ long wire on one side of it or the other. Worst input slew of each SRAM at ss:
 
 The ECO's antenna repair then left one of these nets 1% over the sign-off rule (net6171 on met3 at
 ``u_router.u_buffer.u_sram_high`` ``addr0[7]``, ratio 17594.80 against 17405.72), which OpenROAD's own check
-passed. The ECO now repairs antennas with a 30% ratio margin, as the flow does after global route.
+passed. Run 17 tried a repair with a 30% ratio margin after the ECO's detailed route. It found 76 nets within the
+margin, added 616 diodes in three rounds and left four nets over the rule (for example ``u_group1/ts[8]`` on met3,
+11163.47 against 8172.80), because each round's reroute made new long wires. The ECO went back to repairing what the
+flow's own check finds, which is what run 16 did.
 
 Relay capture clock
 -------------------
@@ -134,8 +137,16 @@ gates. The capture registers' clock-pin slew in run 16:
 Five other pins then stood over the 150 ps limit at tt. ``u_group2/clk`` and ``u_group3/clk`` (156 and 159 ps) sat on
 a 700 um branch net that the antenna repair had given 33 diodes, and ``scan_lockup_0`` (179 ps) hung on a leaf
 500 um away, beside two timestamp registers at 163 ps. Commit 90e5d39 puts a clkbuf_16 beside each partition clock
-pin and moves every sink more than 150 um from its leaf buffer to the nearest leaf of the same tree. Run 17 is the
-top again from the clock tree on that commit.
+pin and moves every sink more than 150 um from its leaf buffer to the nearest leaf of the same tree. Run 17, the top
+again from the clock tree on that commit, brought the partition pins and the timestamp registers under the limit:
+
+::
+
+    fail slew/func/tt_025C_1v80: 158.37 ps (at most 150), scan_lockup_0/GATE_N; 1 of 3569 pins over
+
+The latch had been placed beside the first flop of chain 0, a relay capture register on the gated tree at the west
+end, and no leaf of the core tree stood within 500 um of it, so moving it to the nearest leaf did nothing. From
+commit 42dcca0 each lockup latch stands below the partition pin that feeds it, among the top's registers.
 
 Partition scan inputs
 ---------------------

@@ -207,3 +207,14 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 209,764
      - `closure <closure.rst>`_
+   * - 17
+     - 90e5d39
+     - lemhi_roc
+     - GDS, ECO, part sign-off (clocks, antenna, electrical, slack)
+     - +0.147
+     - 0.00
+     - +0.020
+     - 0
+     - 0
+     - 200,436
+     - `closure <closure.rst>`_
