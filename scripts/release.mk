@@ -2,7 +2,8 @@
 
 TOP_FINAL ?= $(TOP_ECO_RESULTS)/6_final.odb
 HANDOFF ?= build/handoff
-HANDOFF_LIBS = $(MACRO_DIR)/$(PARTITION)_slow.lib $(MACRO_DIR)/$(PARTITION)_typical.lib $(MACRO_DIR)/$(PARTITION)_fast.lib \
+HANDOFF_PARTITION = $(HANDOFF)/$(PARTITION)_func
+HANDOFF_LIBS = $(foreach corner,slow typical fast,$(HANDOFF_PARTITION)/$(PARTITION)_$(corner).lib) \
 	$(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lib)
 SIGNOFF_ARGS ?=
 
@@ -33,8 +34,16 @@ signoff-checks:
 
 # one corner a session, so that each view keeps its own corner's delays
 HANDOFF_THREADS ?= $(NUM_CORES)
+# The block's Liberty is functional, so the partitions enter it through
+# functional views, which hold scan_mode at 0 and drop the reset bypass.
 handoff: $(TOP_FINAL) views $(FLAT_VIEW_FILES)
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF_PARTITION)
+	set -e; for corner in slow typical fast; do \
+		VIEW_CORNER=$$corner VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_PARTITION) \
+		VIEW_SDC=constraints/$(PARTITION)/func.sdc FLOW_HOME=$(FLOW_HOME) \
+		openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/partition_views.tcl \
+		> $(HANDOFF_PARTITION)/$(PARTITION)_$$corner.log 2>&1 || { tail -20 $(HANDOFF_PARTITION)/$(PARTITION)_$$corner.log; exit 1; }; \
+	done
 	set -e; for corner in slow typical fast; do \
 		VIEW_DESIGN=$(TOP) VIEW_CORNER=$$corner VIEW_DB=$(TOP_FINAL) VIEW_DIR=$(HANDOFF) \
 		VIEW_SDC=constraints/$(TOP)/func.sdc VIEW_LIBS="$(HANDOFF_LIBS)" \

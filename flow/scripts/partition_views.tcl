@@ -28,7 +28,13 @@ if {[info exists ::env(VIEW_PARASITICS)] && $::env(VIEW_PARASITICS) eq "placemen
 # views are written without it
 set ::block_views 1
 set ::clock_tree_built 1
-read_sdc constraints/channel_group/flow.sdc
+# The flow's views leave scan_mode free so that they serve both modes. The
+# hand-off writes functional views of its own.
+if {[info exists ::env(VIEW_SDC)]} {
+  read_sdc $::env(VIEW_SDC)
+} else {
+  read_sdc constraints/channel_group/flow.sdc
+}
 set_propagated_clock [all_clocks]
 puts [format "clock insertion at %s: %.3f ns" $corner [mean_clock_arrival clk]]
 
