@@ -39,14 +39,14 @@ proc mean_arrival {pins} {
 }
 
 # sinks far from their leaf
-# The tree builder hung a lockup latch on a leaf buffer 500 um away, which
-# slowed the clock edge at every sink of that leaf, so a sink more than
-# 150 um from its leaf buffer moves to the nearest leaf of the same tree.
-proc leaf_driver {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} { return [$other getInst] }
-  }
-  return NULL
+# The tree builder hung a lockup latch on a leaf buffer 500 um away, and a
+# register straight on a net of 15 leaf buffers, which slowed their clock
+# edges. A sink on an inner net of the tree, or more than 150 um from its
+# leaf buffer, moves to the nearest leaf of the same tree. Clock gates stay,
+# because the next step sets their level.
+proc tree_of {name} {
+  if {[regexp {(clk_core_net\w*)$} $name -> tree]} { return $tree }
+  return ""
 }
 
 proc distance {inst iterm} {
@@ -58,27 +58,28 @@ proc distance {inst iterm} {
 set leaves {}
 set sinks {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_leaf_*_clk_core_net* [$inst getName]]} continue
-  dict set leaves [$inst getName] $inst
+  if {![string match clkbuf_* [$inst getName]] || [tree_of [$inst getName]] eq ""} continue
+  if {[string match clkbuf_leaf_* [$inst getName]]} { dict set leaves [$inst getName] $inst }
   foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] findMTerm X] eq "NULL"
-        && [[[$iterm getInst] getMaster] findMTerm Y] eq "NULL"} {
-      lappend sinks $iterm
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master findMTerm X] eq "NULL" && [$master findMTerm Y] eq "NULL"
+        && ![string match *dlclkp* [$master getName]]} {
+      lappend sinks [list $iterm $inst]
     }
   }
 }
 set moved 0
-foreach iterm $sinks {
-  set driver [leaf_driver $iterm]
-  if {$driver eq "NULL" || [distance $driver $iterm] <= 150.0} continue
-  regexp {^clkbuf_leaf_[0-9]+_(.*)$} [$driver getName] -> tree
-  set nearest $driver
+foreach entry $sinks {
+  lassign $entry iterm driver
+  set inner [expr {![string match clkbuf_leaf_* [$driver getName]]}]
+  if {!$inner && [distance $driver $iterm] <= 150.0} continue
+  set tree [tree_of [$driver getName]]
+  set nearest ""
   dict for {name leaf} $leaves {
-    if {[string match clkbuf_leaf_*_$tree $name] && [distance $leaf $iterm] < [distance $nearest $iterm]} {
-      set nearest $leaf
-    }
+    if {[tree_of $name] ne $tree} continue
+    if {$nearest eq "" || [distance $leaf $iterm] < [distance $nearest $iterm]} { set nearest $leaf }
   }
-  if {$nearest eq $driver} continue
+  if {$nearest eq "" || $nearest eq $driver} continue
   puts [format "%s moves from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] [$driver getName] \
     [distance $driver $iterm] [$nearest getName] [distance $nearest $iterm]]
   set net [[$nearest findITerm X] getNet]
