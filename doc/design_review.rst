@@ -6,8 +6,8 @@ The plan was reviewed twice before the design work by reviewers who had only
 the requirements and the plan, and each finding came with a case that failed.
 Every finding has been fixed in the Lemhi-ROC interface specification or the
 Lemhi-ROC implementation plan. The last column names the testbench run
-(``+test=`` name) or the check that covers the finding. It says nothing about
-the result.
+(``+test=`` name), the check of ``signoff run`` or the project's own check
+(``make`` target) that covers the finding. It says nothing about the result.
 
 
 First review
@@ -26,12 +26,12 @@ First review
      - With the hit link registered both ways, the loop is four cycles. When the collector turns to another group, the two hits already on the wires overwrite the single input register, and a link that loses nothing gives 0.25 hits per cycle
      - serious
      - Credit-based link with four credits, a four-entry receive queue per group in the top, and a collector that stops on the FIFO's free count
-     - ``+test=hitlink``, ``+test=workload``
+     - ``+test=hitlink``, ``+test=workload``, ``make bench-selftest``
    * - DR-2
      - With the two 4.4 ns delays read as separately clocked I/O, the comparator answer arrives one cycle late, and an input of 100 converts to 128
      - serious
      - ``afe_comp`` at edge k+1 answers the code launched at edge k, the DAC registers sit beside their pins, and their clock-to-pin time is reported for every channel
-     - ``+test=sar``, flat timing (make signoff)
+     - ``+test=sar``, ``make flat-timing`` (SAR loop), ``make clock-report`` (DAC to pin)
    * - DR-3
      - A write to chip ID 255 is executed by the first chip and not forwarded, so 99 chips of 100 miss it
      - serious
@@ -56,28 +56,28 @@ First review
      - A registered ``rst_n`` clears a partition in mid-shift, and a registered ``scan_en`` shifts one pulse late
      - serious
      - ``clk``, ``rst_n``, ``scan_en`` and ``scan_mode`` reach every partition unregistered
-     - scan shift simulation, four-state reset simulation
+     - ``make scan-sim-lemhi_roc``, ``make reset-sim-lemhi_roc``
    * - DR-8
      - Against the top's register mean of about 4.0 ns, all 1,088 clocked front-end ports fail the bar for port registers, and moving the partition clock pins later breaks the block skew
      - serious
-     - The top times the front-end ports against the ``clk`` pin with the partitions clocked apart, input delays restated with the partitions' register latency
-     - * signoff run, items clocks, sdc, electrical
-       * flat timing (make signoff)
+     - The top lists the partitions as clocked apart. ``afe_comp`` is timed from the mean clock arrival, which follows the channel registers' clock, and ``afe_dac`` against the ``clk`` pin, as the specification's revised limits give them
+     - * signoff run, checks sdc and clocks
+       * ``make flat-timing`` (``afe_comp`` hold, SAR loop)
    * - DR-9
      - Clock rows met one by one (pins at 1.5 to 2.0 ns, partitions at 2.0 to 2.5 ns) still allow 1.0 ns of block skew
      - minor
      - Single targets of 1.75 ns at the partition pins and 2.25 ns inside a partition
-     - flat timing (make signoff)
+     - ``make clock-report`` (insertion, skew, partition mean offset)
    * - DR-10
      - 120 to 446 um of wire between ``dout0`` and the logic band exceeds the 27.6 fF the pins allow
      - minor
      - Capture registers within about 100 um of wire of their pins, in the channels beside the macros
-     - signoff run, items clocks, sdc, electrical
+     - signoff run, check electrical
    * - DR-11
      - The partition's front-end budget leaves out the offset between the block's register mean and a partition's, so its SAR loop check is up to 0.8 ns optimistic
      - minor
      - 5.1 ns at the partition
-     - flat timing (make signoff)
+     - ``make port-budgets``, ``make flat-timing`` (SAR loop)
    * - DR-12
      - The reset length and the global trigger enables live in the top with no path to the channels
      - minor
@@ -101,8 +101,8 @@ First review
    * - DR-16
      - Over a sustained run the FIFO fills after about 1,040 cycles and then takes 1 hit in 66, so the throughput figure cannot read 1
      - minor
-     - The figure is taken over the first 1,000 writes into an empty FIFO with all groups loaded
-     - ``+test=workload``
+     - The figure is taken over the first 1,000 writes into an empty FIFO with all groups loaded, from two readings of HIT_WRITES
+     - ``+test=workload``, ``make bench-selftest``
 
 
 Second review
@@ -141,5 +141,5 @@ Second review
      - The relay hold timing ignored the insertion-delay spread between chips, so an output could change while the neighbour still samples it
      - serious
      - Minimum output delay of -1.5 ns on ``relay_tx`` and ``relay_rx_hold``, checked at the fast corner, with the 6.2 ns maximum kept
-     - * signoff run, items clocks, sdc, electrical
-       * flat timing (make signoff)
+     - * signoff run, checks sdc and slack
+       * ``make flat-timing`` (relay minimum at ff)

@@ -779,10 +779,12 @@ same cycle. A read of any counter's odd address returns that holding register,
 which all counters share, so a counter is read low byte first. A write to the
 low byte clears the counter, and a write to the high byte is ignored. RX_ERR
 counts framing, parity, reserved-bit and queue-full drops. TX_DROP and
-RELAY_DROP count the drops described under Forwarding rules. HIT_WRITES lets
-the system, and the testbench, measure the FIFO's write rate from outside the
-block. Two reads of its low byte while hits wait in the groups give the hits
-written per cycle between them.
+RELAY_DROP count the drops described under Forwarding rules. HIT_WRITES
+counts the hit packets that the packet builder writes into the hit FIFO, so
+the FIFO's write rate can be measured from outside the block. The
+counter is read twice, each time low byte first, while hits wait in the groups
+and the FIFO has room. The difference of the two values, divided by the cycles
+between the two low-byte reads, is the number of hits written per cycle.
 
 
 Hit FIFO

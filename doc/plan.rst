@@ -128,14 +128,25 @@ each end.
      - 1,024 packets in four ``sram_512x32``
    * - ``router``
      - 1
-     - Four ``relay_rx``, four ``relay_tx``, the ``relay_buffer`` (two ``sram_256x32``), forwarding, upstream merge
+     - Four ``relay_rx``, four ``relay_tx``, the ``relay_buffer`` (two ``sram_256x32``), forwarding, one reply register per port, upstream merge
    * - ``config_unit``
      - 1
-     - Global registers, counters, command sequencing, configuration bus to the groups
+     - Global registers, the error, drop and FIFO write counters, command sequencing, reply assembly, configuration bus to the groups
 
 SRAMs, clock gates and synchronizers sit behind the wrappers ``sram_512x32``,
 ``sram_256x32``, ``clock_gate`` (``sky130_fd_sc_hd__sdlclkp_1`` with its test
 enable on ``scan_en``), ``sync_2ff`` and ``reset_sync``.
+
+Every reply is a read reply, so its type field is always 3. The reply
+register of ``config_unit`` and the four reply registers of the router store
+bits 63:2 only, and the constant field is added where the packet is sent. No
+flop therefore holds a constant, and the netlist check against the RTL needs
+no exception for removed flops.
+
+The HIT_WRITES counter of ``config_unit`` counts every packet that the
+packet builder writes into the hit FIFO. The FIFO's write rate can then be
+read through a relay port, and the throughput figure is measured from outside
+the block.
 
 
 Memories
@@ -172,6 +183,13 @@ The ``dout0`` pins allow 27.6 fF. At roughly 0.2 fF per um of routed wire,
 register is placed within about 100 um of wire of its pin, in the channel in
 front of the macro's data pins. Read data is registered at the next rising
 edge with no logic ahead of the capture register.
+
+The capture registers are clocked through a clock gate that is enabled only
+in the cycle after a read. A FIFO bank has one gate for its two macros. The
+two relay buffer macros stand at opposite ends of the die, so each has a gate
+of its own for the word it holds (``u_capture_gate_low`` and
+``u_capture_gate_high``). Each gate is placed beside its macro, and no gated
+clock crosses the die.
 
 The macros have typical Liberty only. Their timing is derated by 10%, and
 every figure below that rests on it is an estimate. The read data appears 0.4
@@ -353,10 +371,30 @@ script in three parts:
 * a trunk that runs north through the corridor to a tap at x = 1,526.2 in the
   channel under the partitions, between ``u_group1`` and ``u_group2``
 * a balanced H-tree from the tap, with branches of 650 um to x = 876.2 and
-  2,176.2 (the middles of the outer partition gaps) and then of 325 um to the
-  four partition clock pins at x = 551.2 + 650g, each path 975 um long
-* a separate subtree from the same tap to the top's registers and the SRAM
-  clock pins, padded so that they arrive with the partitions' registers
+  2,176.2 (the middles of the outer partition gaps) and then of 325 um to a
+  ``clkbuf_16`` beside each of the four partition clock pins at
+  x = 551.2 + 650g. Every path is 975 um long through the same three buffers
+* padded chains from the same tap to the top's registers, to the FIFO's
+  capture gates and to the relay buffer's two capture gates. The tree builder
+  builds the trees below the register chain and below every clock gate. It
+  also buffers the relay chain's net, because the two relay gates stand at
+  opposite ends of the die. After the tree each chain is lengthened or
+  shortened until its registers arrive with the partitions' registers, and
+  each SRAM ``clk0`` gets buffers in front of it until it does too
+
+At the outlines of RTL freeze the partition clock pins stand 695.52 um apart,
+so the branches are 695.5 and 347.8 um and every path is 1,043.3 um long. The
+branch nets are long and collect antenna diodes, which slow their edges. The
+buffer beside each partition pin keeps that slow edge off the pin.
+
+After the tree is built, a register or latch of the core tree (the tree
+below the register chain) that hangs on an inner net of the tree, or lies more
+than 150 um from its leaf buffer, is moved to the nearest leaf buffer of the
+same tree. Either case gives a slow edge at that
+sink and at every other sink of its net. Clock gates are left in place,
+because the next step moves each late gate up the tree to set its level.
+Each lockup latch is placed next to the partition pin that feeds it (see
+Scan), so that a leaf of the core tree stands near it.
 
 .. list-table:: Insertion delay and skew at the slow corner, from the block pin
    :header-rows: 1
@@ -383,8 +421,9 @@ script in three parts:
 
 The targets are single values so that rows met one by one cannot add up past
 the block limit. Pins at 1.75 ± 0.05 ns and partition trees at 2.25 ± 0.2 ns
-put the partitions' registers at 4.0 ± 0.25 ns, and the padded subtree brings
-the top's registers and SRAM clock pins into the same window. The 0.5 ns
+put the partitions' registers at 4.0 ± 0.25 ns, and the padded chains and
+the buffers in front of ``clk0`` bring the top's registers and SRAM clock
+pins into the same window. The 0.5 ns
 spread leaves 0.3 ns of the 0.8 ns limit for variation, and 4.25 ns leaves
 1.75 ns below the 6.0 ns limit. Each level's own sign-off sees only its own
 registers, so these figures are measured by the project's flat timing at
@@ -625,12 +664,18 @@ Scan
 ====
 
 Every flop is a scan flop, and every clock gate is an ``sdlclkp`` behind the
-``clock_gate`` wrapper. The block has eight chains. Chain 2g+i runs from
-``scan_in[2g+i]`` through a short segment of top registers, a lockup latch,
-and chain i of partition g to ``scan_out[2g+i]``. The lockup latch is needed
-because the top segment and the partition hang on different subtrees. Each
-partition chain holds half of the partition's flops, and the top's flops are
-divided evenly among the eight segments.
+``clock_gate`` wrapper. The block has eight chains. Chain 2g+i starts at
+``scan_in[2g+i]``, which drives ``scan_in[i]`` of partition g as in the RTL,
+and runs through chain i of that partition, a lockup latch and a short
+segment of top registers to ``scan_out[2g+i]``. Each partition chain holds
+half of the partition's flops, and the top's flops are divided evenly among
+the eight segments.
+
+The partition and the top segment hang on different subtrees, so the lockup
+latch (``sky130_fd_sc_hd__dlxtn_1``, open while ``clk`` is low) holds the
+partition's last bit until the segment's first flop has taken it. Each latch
+is placed just below the partition's ``scan_out`` pin that feeds it, among the
+top's registers, where the tree builder hangs it on a nearby leaf.
 
 A chain never ends on a synchronizer's first stage. ``scan_out`` is live in
 ``func``, and that flop must drive nothing but its second stage. ``clk``,
@@ -639,20 +684,91 @@ A registered ``rst_n`` would clear the partition in mid-shift, and a
 registered ``scan_en`` would shift one pulse late.
 
 
+Flow stages
+===========
+
+Each level runs the stages of OpenROAD-flow-scripts (synthesis, floorplan,
+placement, clock tree, routing and finish) with the project's hooks, and then
+an ECO stage on its routed database (``make eco-channel_group``, ``make
+eco-lemhi_roc``). The partition is finished first. The top reads it through a
+LEF and a Liberty view per corner written from the partition's ECO database,
+and sign-off, the simulations, flat timing and the hand-off read the ECO
+database of each level.
+
+A bank's address and each word of the hit packet are carried by one driver to
+two macros over several hundred um of wire, and routing and antenna diodes
+add slew that the placement estimate does not see. The top's repair therefore works with a
+slew margin of 40% and a load margin of 20% at every stage (``SLEW_MARGIN``,
+``CAP_MARGIN``), so a driver is sized for 0.9 ns against the SDC's 1.5 ns limit
+at the SRAM pins.
+
+Both ECOs run one script. It reads the parasitics extracted from the routed
+database at ss and ff, repairs slew and load with a 10% margin, then setup and
+hold against the level's SDC. Only new and resized cells are placed again, the
+nets that they touch are routed again, and antennas are repaired where
+OpenROAD's antenna check finds them, in at most three rounds. The partition's
+ECO also applies the partition's own edits and routes ``rst_n`` and
+``ts[26]`` again, because their first route closed a met3 loop.
+
+``make`` reruns a stage, an ECO or a set of views only when the content of its
+inputs changes. A stage's stamp (in ``build/LEVEL/stamps/``) lists the settings
+that the ORFS stage reads, the project's ``LEMHI_`` settings that its hooks
+name, a hash of every file that these settings name or the hooks source, and
+a hash of the results of the stage before. A rerun that gives the same database
+therefore ends the chain. The flat timing sessions are stamped on the content
+of their scripts and SDC in the same way. The ORFS steps of one stage always
+run in order, also under ``make -j``.
+
+``make handoff`` writes the block's views from the top's ECO database. The
+block's Liberty is functional, so the partitions enter it through functional
+views of their own, written with the partition's ``func`` SDC one corner a
+session. The flow's partition views leave ``scan_mode`` free so that they
+serve both modes, and through them the scan-mode reset bypass would lengthen
+the block's ``rst_n`` timing.
+
+
 Hold closure
 ============
 
 Hold is closed at ff, 1.95 V, -40 C with 50 ps of uncertainty, in both modes.
-Each level repairs its own hold, and the flat timing confirms the paths across
-the boundary and into the SRAMs. Hold buffers must stay under 8% of cell area
-at each level.
+Each level repairs its own hold in the flow, and its ECO repairs what the
+extracted parasitics still show short. The flat timing confirms the paths
+across the boundary and into the SRAMs. Hold buffers must stay under 8% of
+cell area at each level.
+
+``afe_comp`` is timed from the mean clock arrival, which follows the channel
+registers' clock, so its 0 ns minimum needs no hold buffers at the top. Timed
+against the clock pin, the same minimum would ask for most of the insertion
+delay in delay cells on every comparator input.
 
 
-Sign-off
-========
+Verification and sign-off
+=========================
 
-Each level is signed off by ``signoff run`` with ``signoff/channel_group.toml``
-first and then ``signoff/lemhi_roc.toml``. The project's own scripts add a scan
-shift simulation through every chain, a four-state reset simulation in Icarus,
-flat timing of both levels with extracted parasitics and the clock report
-above, and the utilization, skew, insertion and hold-buffer targets.
+The self-checking testbench drives and checks the block at its ports only,
+and binds nothing into the design. The block port checkers sit on the ports of
+the block instance. A fifth copy of ``channel_group``, driven only at its own
+ports, carries the hit link and configuration bus checkers and a scoreboard on
+``hit_data``, so that both levels are verified from their ports. The bench
+measures its figures in the same way:
+
+* ``fifo_hits_per_cycle`` from two readings of HIT_WRITES through port 1,
+  with every channel firing and the upstream port held, both within the
+  FIFO's first 1,024 writes
+* ``group_hits_per_cycle`` from the spacing of hits at ``hit_valid`` of the
+  partition copy, with each credit returned two cycles after its hit as the
+  top returns it
+* the port figures from the frames at the relay ports
+
+``make bench-selftest`` lets the collector take a hit only every other cycle
+in a copy of the RTL and requires the workload run to fail on the FIFO
+figure.
+
+Each level is signed off by ``signoff run`` on its ECO database, with
+``signoff/channel_group.toml`` first and then ``signoff/lemhi_roc.toml``. The
+project's own scripts add a scan shift simulation through every chain, read
+from the chain files that stitching writes, a four-state reset simulation in
+Icarus, flat timing of both levels with extracted parasitics at ss, tt and ff
+in both modes, the clock report above, and the utilization, skew, insertion,
+hold-buffer and port budget targets. ``make signoff`` runs the simulations
+beside the levels' sign-off and these checks after them.
