@@ -4,7 +4,8 @@ Closure of the top by class of miss
 Run 15 (commit e47bb54) left the top at SIGNOFF FAIL with eight rows in signoff/pending. Each class below was mended
 where it arose, and run 16 rebuilt the top from synthesis on the flow of commit 8fa82eb (the ECO stage with the
 stamps of commit badc18f), NUM_CORES=6, on the partition of run 13. The whole sign-off of run 16
-(build/lemhi_roc/signoff_run16.log) passed every class below except the clock-pin slew, which run 17 takes up.
+(build/lemhi_roc/signoff_run16.log) passed every class below except the clock-pin slew, which runs 17 and 18 took
+up. Release 1.0 (runs/release.rst) passes every class at both levels.
 Figures are from `signoff run` unless a line names flat timing (`make flat-timing clock-report`, both netlists with
 the kit's calibre extraction).
 
@@ -148,6 +149,16 @@ The latch had been placed beside the first flop of chain 0, a relay capture regi
 end, and no leaf of the core tree stood within 500 um of it, so moving it to the nearest leaf did nothing. From
 commit 42dcca0 each lockup latch stands below the partition pin that feeds it, among the top's registers.
 
+Run 18, the top from placement on commit 42dcca0, passed ``antenna``, ``electrical`` and ``slack`` and brought every
+lockup latch under 120 ps on the estimate, but the tree had hung one register straight on a net of 15 leaf buffers:
+
+::
+
+    fail slew/func/tt_025C_1v80: 232.53 ps (at most 150), u_config_unit.reply_held[40]$_DFFE_PP_/CLK; 1 of 3569 pins over
+
+Commit c97a221 moves any register on an inner net of the core tree to its nearest leaf as well. In release 1.0 the
+worst clock pin is ``scan_lockup_0`` at 126 ps at tt and ``clocks`` passes (runs/release.rst).
+
 Partition scan inputs
 ---------------------
 
@@ -174,5 +185,9 @@ ports (runs/bench.rst). ``design`` passes at both levels and no mutant survives.
 What was not checked here
 -------------------------
 
-Run 16's flat timing and clock report were run on its sign-off views after the fact. The partition was not rebuilt
-for run 16, so its ``levels`` check failed on a stale partition report, which the release run rebuilds.
+Run 16's flat timing and clock report were run on its sign-off views after the fact. They passed everything but
+the relay outputs' setup at ss (-0.057 ns on ``relay_tx[2]``) and the lockup latch's clock slew. Flat timing takes the
+mean arrival from a partition register, without the common-path credit that sign-off's reference register on the
+top's own tree receives, so it judges the relay outputs about 0.18 ns more strictly. Release 1.0 passes both. The
+partition was not rebuilt for run 16, so its ``levels`` check failed on a stale partition report, which the release
+run rebuilt. Runs 17 and 18 were judged only on the checks named in the table.

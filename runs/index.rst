@@ -218,3 +218,36 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 200,436
      - `closure <closure.rst>`_
+   * - 18
+     - 42dcca0
+     - lemhi_roc
+     - GDS, ECO, part sign-off (clocks, antenna, electrical, slack)
+     - +0.259
+     - 0.00
+     - +0.014
+     - 0
+     - 0
+     - not read
+     - `closure <closure.rst>`_
+   * - release 1.0
+     - c97a221
+     - channel_group
+     - GDS, ECO, sign-off PASS
+     - +0.138
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 247,323
+     - `release <release.rst>`_
+   * - release 1.0
+     - c97a221
+     - lemhi_roc
+     - GDS, ECO, sign-off PASS
+     - +0.268
+     - 0.00
+     - +0.013
+     - 0
+     - 0
+     - 211,146
+     - `release <release.rst>`_

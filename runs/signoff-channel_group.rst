@@ -1,6 +1,14 @@
 Sign-off of channel_group
 =========================
 
+Release 1.0 (commit c97a221), from ``make signoff`` in a clean clone; every check line is in runs/release.rst:
+
+::
+
+    SIGNOFF PASS channel_group: 27 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults, record
+
+The run below is the earlier one that this record first held.
+
 Whole run of ``signoff run -j 6 signoff/channel_group.toml --record`` on the ECO database of run 13
 (flow of commit a6212eb, bench of commit 664f30e). The check lines as printed:
 

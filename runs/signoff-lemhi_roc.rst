@@ -1,6 +1,14 @@
 Sign-off of lemhi_roc
 =====================
 
+Release 1.0 (commit c97a221), from ``make signoff`` in a clean clone; every check line is in runs/release.rst:
+
+::
+
+    SIGNOFF PASS lemhi_roc: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The run below is the earlier one that this record first held.
+
 Whole run of ``signoff run -j 10 signoff/lemhi_roc.toml --record`` on run 15 (commit e47bb54). The check lines
 as printed:
 

@@ -11,7 +11,7 @@ channel_group,exceptions,6
 channel_group,hold_slack_ns,0.053013
 channel_group,max_delays_ns,3
 channel_group,period_ns,12.5
-channel_group,power_mw,13.5659
+channel_group,power_mw,13.7956
 channel_group,setup_slack_ns,0.137574
 channel_group,synth_cells,16989
 channel_group,timed_endpoints,26332
@@ -20,16 +20,16 @@ lemhi_roc,bench_fifo_hits_per_cycle,1
 lemhi_roc,bench_group_hits_per_cycle,1
 lemhi_roc,bench_port_rx_cycles_per_packet,66
 lemhi_roc,bench_port_tx_cycles_per_packet,66
-lemhi_roc,cell_area_um2,206810
+lemhi_roc,cell_area_um2,211146
 lemhi_roc,core_area_um2,4.97347e+06
 lemhi_roc,die_area_um2,5.13785e+06
 lemhi_roc,excepted_endpoints,260
 lemhi_roc,exceptions,8
-lemhi_roc,hold_slack_ns,-0.021191
+lemhi_roc,hold_slack_ns,0.013263
 lemhi_roc,max_delays_ns,5
 lemhi_roc,period_ns,12.5
-lemhi_roc,power_mw,106.634
-lemhi_roc,setup_slack_ns,0.157907
-lemhi_roc,synth_cells,12201
-lemhi_roc,timed_endpoints,22490
-lemhi_roc,wire_length_um,1.47488e+06
+lemhi_roc,power_mw,107.216
+lemhi_roc,setup_slack_ns,0.268289
+lemhi_roc,synth_cells,12397
+lemhi_roc,timed_endpoints,22588
+lemhi_roc,wire_length_um,1.46881e+06

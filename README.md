@@ -9,45 +9,48 @@ configuration. It is built in sky130hd at 80 MHz as two levels: four copies of t
 
 <img src="runs/lemhi_roc_routed.png" width="600" alt="lemhi_roc routed, partitions along the north edge, SRAMs along the south">
 
-**Status: not signed off.** The last whole run of `channel_group` reached SIGNOFF OPEN, open only on `design`
-because the bench then bound its checkers into the design. The bench now keeps its checkers on the ports of the block
-and of a fifth copy of the partition, and `design`, `bench`, `coverage` and `mutants` pass at both levels
-(runs/bench.rst). The whole run has not been repeated since. The top `lemhi_roc` is routed to GDS
-with its own clock tree and its last whole sign-off run ended SIGNOFF FAIL: 21 checks pass, DRC and LVS among them,
-and the misses (SRAM input slew, 12 relay capture clock pins, hold on afe_comp against the locked pin minimum, and two
-items of the equivalence checks) stand in signoff/pending with their figures.
-The RTL is frozen at commit 8440be2: from there on an RTL change needs a reason from a report, a review or a failing
-test.
+The picture is the routed top of release 1.0. runs/ also holds the placed top and both pictures of the partition.
+
+**Release 1.0, commit c97a221: SIGNOFF PASS at both levels.** One `make signoff` in a clean clone with an empty
+build/ folder rebuilt both levels from RTL to GDS and gave SIGNOFF PASS for `channel_group` (27 checks) and for
+`lemhi_roc` (29 checks), and `signoff run --release` passed the release bars on that build. The project's own checks
+passed on the same build: scan shift through all eight chains, the four-state reset simulations, flat timing in
+both modes at ss, tt and ff, the clock report and the target checks. signoff/pending is empty. The run took 134
+minutes; its record is runs/release.rst.
 
 ## Targets and results
 
-Figures come from the run named in the last column; runs/index.rst gives each run's commit and record. Run 13 is the
-partition's sign-off run (commit a6212eb), run 15 the top's on that partition (commit e47bb54), and "flat 15" the
-project's flat timing and clock report on both levels of run 15. SRAM paths rest on the kit's typical-only Liberty
-and are estimates.
+Every figure comes from the release run of commit c97a221. The last column names the report: "release" is
+`signoff run` or the target checks, "flat" the project's flat timing and clock report on both levels' netlists with
+the sign-off's extracted parasitics. SRAM paths rest on the kit's typical-only Liberty and are estimates.
 
-| target | required | result | run |
+| target | required | result | source |
 |---|---|---|---|
-| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.138 ns, top +0.158 ns, flat +0.138 ns | 13, 15, flat 15 |
-| hold at ff_n40C_1v95 (and tt), 50 ps uncertainty | slack >= 0 | partition +0.053 ns; top -0.021 ns at tt and flat -0.079 ns at ff, both on afe_comp against the locked 0 ns minimum (pending) | 13, 15, flat 15 |
-| modes | func 12.5 ns, shift 50 ns | both timed at three corners | 13, 15 |
-| insertion inside a partition | <= 3.5 ns | 2.68 ns at most, 2.56 ns mean, ss | flat 15 |
-| insertion from the block pin | <= 6.0 ns | 4.645 ns at most, ss | flat 15 |
-| partition clock pins | 1.75 ns, within 0.1 ns (design target) | 1.869 to 1.968 ns, ss | flat 15 |
-| skew inside a partition | <= 0.6 ns | 0.265 ns ss, 0.104 ns ff | 13, flat 15 |
-| skew across the block, SRAM clock pins included | <= 0.8 ns | 0.503 ns ss, 0.223 ns ff | flat 15 |
-| DAC register to afe_dac pin | 1.5 ns (design target) | 1.19 ns in the partition, 1.42 ns flat | 13, flat 15 |
-| hold buffers | < 8% of cell area | partition 0.64%, top 1.48% | 13, 15 |
-| partition utilization at the start, shape | 50%, roughly square | 49.9%, 665.6 x 666.4 um | 13 |
-| channels between partitions | <= 30 um | 29.9 um | 15 |
-| block aspect | about 2:1, long edge north | 3,093.0 x 1,661.1 um, 1.86:1 | 15 |
-| static IR drop per rail | 3% (1.0% partition + 2.0% top) | partition 0.008%, top 0.516% | 13, 15 with corrected feed points |
-| FIFO throughput | 1 hit a cycle | bench_fifo_hits_per_cycle 1.000, from two HIT_WRITES reads | bench |
-| relay ports | 66 cycles a packet each way | 66.00 tx, 66.00 rx | bench, 664f30e |
-| one group loaded | 1 hit a cycle | bench_group_hits_per_cycle 1.000, on the partition's hit_valid | bench |
-| mutants | 26 of 30, 14 of 20 control | top 30/30 and 20/20, partition 30/30 and 20/20 | bench |
-| coverage | 90% lines and branches | top 99.7/99.2%, partition 100/100% | bench |
-| DRC, LVS, antennas | clean | clean at both levels | 13, 15 |
+| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.138 ns, top +0.268 ns, flat +0.117 ns | release |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | partition +0.053 ns, top +0.013 ns, flat +0.035 ns (ff) | release |
+| modes | func 12.5 ns, shift 50 ns | both pass at three corners, in sign-off and flat | release |
+| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.102 ns at ff on the worst of 64 inputs, SAR loop setup +1.487 ns at ss | release |
+| insertion inside a partition | <= 3.5 ns | 2.543 ns at most, ss | flat |
+| insertion from the block pin | <= 6.0 ns | 4.898 ns at most, ss | flat |
+| partition clock pins | 1.75 ns, within 0.1 ns (design aim) | 2.050 to 2.078 ns, ss (missed, one buffer beside each pin) | flat |
+| skew inside a partition | <= 0.6 ns | 0.265 ns ss, 0.104 ns ff | flat |
+| skew across the block, SRAM clock pins included | <= 0.8 ns | 0.572 ns ss, 0.204 ns ff | flat |
+| clock-pin slew | <= 150 ps at tt | 126 ps at scan_lockup_0 | flat |
+| DAC register to afe_dac pin | 1.5 ns | 1.424 ns worst channel, ss | flat |
+| relay outputs | 6.2 ns, minimum -1.5 ns from the mean | flat hold +0.035 ns at ff | flat |
+| SRAM input slew and load | 1.5 ns and the cells' limits | pass at every corner | release |
+| hold buffers | < 8% of cell area | partition 0.64%, top 0.39% | release |
+| partition utilization at the start, shape | 50%, roughly square | 49.92%, 665.6 x 666.4 um | release |
+| channels between partitions | <= 30 um | 29.9 um | release |
+| block aspect | about 2:1, long edge north | 3,093.0 x 1,661.1 um, 1.86:1 | release |
+| static IR drop per rail | 3% (1.0% partition + 2.0% top) | partition 0.007%, top 0.522%, 0.53% summed | release |
+| FIFO throughput | 1 hit a cycle | bench_fifo_hits_per_cycle 1.000, from two HIT_WRITES reads | release |
+| relay ports | 66 cycles a packet each way | 66.00 tx, 66.00 rx | release |
+| one group loaded | 1 hit a cycle | bench_group_hits_per_cycle 1.000, on a partition's hit_valid | release |
+| mutants | 26 of 30, 14 of 20 control | 30/30 and 20/20 at both levels | release |
+| coverage | 90% lines and branches | top 99.7/99.2%, partition 100/100% | release |
+| DRC, LVS, antennas | clean | clean at both levels | release |
+| scan | every flop in a chain | 26,073 flops in 8 chains of 3,260 and 3,259, shifted in simulation | release |
 
 ## Using the repository
 
@@ -55,8 +58,9 @@ and are estimates.
 |---|---|
 | `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its constraint and floorplan checks, the top through floorplan, `signoff run --early` at both levels, and checks that the floorplan check fails on broken settings and the bench's FIFO rate on a slowed collector |
 | `make signoff` | rebuilds both levels from RTL to GDS with the ECOs, runs `signoff run` on each, the scan-shift and four-state reset simulations, flat timing, the clock report and the target checks (hours; outside CI) |
-| `make handoff` | writes the hand-off views of the top to build/handoff/: GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of each mode |
-| `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `eco-channel_group` | one level through one flow stage, from the saved database of the stage before |
+| `make handoff` | writes the hand-off views of the top to build/handoff/: GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of each mode, then checks the LEF against the GDS and the floorplan and each Liberty against the block's own timing |
+| `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `eco-channel_group`, `eco-lemhi_roc` | one level through one flow stage or its ECO, from the saved database of the stage before |
+| `make flat-timing`, `clock-report`, `check-targets`, `port-budgets` | the project's own timing, clock and target checks on the built levels (part of `make signoff`) |
 
 Tools needed, as installed on the project's machines: the `signoff` command (the project's sign-off; it is run,
 never changed), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator,
@@ -87,11 +91,8 @@ earliest date and keeps the results found, so a stage is forced by deleting its 
 
 ## Open items
 
-signoff/pending lists every miss that a sign-off run reports, with its figure. Beyond those:
-
-- The partition insertion is 2.56 ns mean at ss against the plan's 2.25 ns target (limit 3.5 ns), and the partition
-  clock pins arrive at 1.87 to 1.97 ns, within 0.1 ns of each other but later than the 1.75 ns target, because the top balances its own sinks to the
-  partition registers rather than to the pin target.
-- The top's electrical and clock-slew misses need an ECO on its routed database, which is not written yet.
-- The block is 1,661 um tall, not the plan's 1,595 um, because the partition came out at 666 um.
-
+Nothing is open on signoff/pending. The plan's clock aims that are not limits are missed at the slow corner and are
+listed, not gated, by the clock report: the partition clock pins arrive at 2.05 to 2.08 ns against an aim of
+1.75 ns, the partition registers 2.28 to 2.54 ns behind their pin against 2.25 ns, and the block's sinks span 4.33 to
+4.90 ns against 3.75 to 4.25 ns. The block is 1,661 um tall, not the plan's 1,595 um, because the partition came
+out at 666 um. The relay outputs hold by 35 ps at ff in flat timing, the narrowest margin of the release.
