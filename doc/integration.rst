@@ -7,9 +7,9 @@ of the hardened partition ``channel_group`` and six SRAM macros, and it is route
 from one clock, ``clk``, at 80 MHz in functional operation and at up to 20 MHz in scan shift. What the block does
 at its ports is given in the Lemhi-ROC interface specification.
 
-Figures marked "run 15" were measured on the top's run 15 with the partition of run 13, with the flat timing and
-clock report of ``make flat-timing`` and ``make clock-report``. The release run restates every one of them on the
-database that is handed off, and the figures marked "release run" are filled by it.
+The figures below were measured on release 1.0 (commit c97a221), the database that is handed off, by its sign-off
+and by the flat timing and clock report of ``make flat-timing`` and ``make clock-report``. The flat timing takes both
+netlists with the sign-off's extracted parasitics of each corner.
 
 
 Outline and pins
@@ -68,7 +68,7 @@ corridor, an H-tree of equal wire to the four partition clock pins, the partitio
 subtree for the top's registers and the SRAM clock pins. The chip's clock should reach ``clk`` with the slew that
 the ``sky130_fd_sc_hd__buf_4`` driver of the constraints gives, or less.
 
-.. list-table:: Insertion delay from the ``clk`` pin, run 15 (ns)
+.. list-table:: Clock arrival from the ``clk`` pin, release 1.0 (commit c97a221) (ns)
    :header-rows: 1
 
    * - Sinks
@@ -76,33 +76,46 @@ the ``sky130_fd_sc_hd__buf_4`` driver of the constraints gives, or less.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Partition clock pins
-     - 1.869 to 1.968
-     - 1.067 to 1.141
-     - 0.716 to 0.756
+     - 2.050 to 2.078
+     - 1.157 to 1.172
+     - 0.767 to 0.775
    * - Partition registers
-     - 4.272 to 4.645
-     - 2.397 to 2.628
-     - 1.589 to 1.734
-   * - Top registers
-     - 4.142 to 4.597
-     - 2.300 to 2.607
-     - 1.512 to 1.730
+     - 4.326 to 4.620
+     - 2.424 to 2.593
+     - 1.609 to 1.721
+   * - Partition registers, from their partition's clock pin
+     - 2.276 to 2.543
+     - 1.267 to 1.421
+     - 0.842 to 0.946
+   * - Top registers and lockup latches
+     - 4.375 to 4.898
+     - 2.414 to 2.714
+     - 1.589 to 1.793
    * - SRAM ``clk0`` pins
-     - 4.233 to 4.407
-     - 2.340 to 2.435
-     - 1.533 to 1.595
+     - 4.628 to 4.793
+     - 2.546 to 2.634
+     - 1.659 to 1.717
    * - Mean over every register
-     - 4.470
-     - 2.514
-     - 1.661
+     - 4.513
+     - 2.528
+     - 1.675
+   * - Skew inside a partition
+     - 0.265
+     - 0.153
+     - 0.104
    * - Skew over the block, SRAM pins included
-     - 0.503
-     - 0.329
-     - 0.223
+     - 0.572
+     - 0.300
+     - 0.204
+   * - Largest clock-pin slew
+     - 0.197
+     - 0.126
+     - 0.093
 
 The mean over every register is the reference of the block's port timing, and the Liberty views carry it in
-their clock-to-output and setup figures. The largest clock-pin slew at tt is 0.563 ns on the relay buffer's
-read-data registers, against the sign-off limit of 0.15 ns, and it stays open until the ECO on that leaf net is run.
+their clock-to-output and setup figures. Each partition's register mean lies within 0.180 ns of the top's at ss,
+0.063 ns at tt and 0.031 ns at ff. The largest clock-pin slew is found at the ``GATE_N`` pin of the lockup latch
+``scan_lockup_0`` at every corner, and at tt it is 0.126 ns against the sign-off limit of 0.15 ns.
 
 
 Port timing
@@ -151,6 +164,10 @@ operation, which counts from the ``clk`` pin. Minimum delays are 0 ns unless the
      - asynchronous, 4.0 to the first synchronizer stage
      - none
 
+The time from a DAC register's clock pin to its ``afe_dac`` pin is at most 1.424 ns at ss (channel 29), 0.716 ns
+at tt and 0.459 ns at ff. The front end's share of the cycle is the 4.4 ns budget of ``afe_comp`` less this time,
+and the interface specification aims it at 1.5 ns at the slow corner (Front end and conversion).
+
 The chip's ``chip_id`` straps are read at the first clock edge after reset release and must be stable from then
 on.
 
@@ -169,10 +186,12 @@ its relay outputs carry a minimum output delay of -1.5 ns and must not change ea
 clock arrival. The board's routing of the relay links and of the clock to the chips must keep within these two
 figures.
 
-The block's own mean insertion delay moves from 1.661 ns at ff to 4.470 ns at ss (run 15), so the 1.3 ns spread
-holds only between chips of one tile that run at nearly the same process, voltage and temperature. In run 15 the
-minimum-delay check of the relay outputs passes with +0.008 ns at ff (``relay_tx[3]``), +0.830 ns at tt and
-+3.167 ns at ss, so the fast corner leaves no room for a larger spread.
+The block's own mean insertion delay moves from 1.675 ns at ff to 4.513 ns at ss, so the 1.3 ns spread holds only
+between chips of one tile that run at nearly the same process, voltage and temperature. In release 1.0 the
+minimum-delay check of the relay outputs passes with +0.035 ns at ff (``relay_tx[0]``), +0.884 ns at tt and
++3.317 ns at ss, so the fast corner leaves no room for a larger spread. The 6.2 ns maximum of the relay outputs is
+met with +0.117 ns at ss (``relay_rx_hold[0]``), which is the block's worst setup path, +3.023 ns at tt and
++3.955 ns at ff.
 
 
 Reset
@@ -184,6 +203,10 @@ up to one cycle apart. It must be held low for at least 8 rising edges of a runn
 specification gives under Clock and reset. In ``shift`` the synchronizers are bypassed by ``scan_mode``, so the pin
 acts directly on every flop.
 
+In release 1.0 the recovery check from ``rst_n`` to the synchronizers passes with at least +5.430 ns at ss
+(``u_group3``), and the removal check with at least +0.169 ns at ff (the top's synchronizer). The reset simulation
+passed at both levels, on the RTL and on the final netlist.
+
 
 Test
 ====
@@ -191,29 +214,33 @@ Test
 In shift both ``scan_en`` and ``scan_mode`` are 1 and the clock runs at up to 20 MHz. In functional operation
 both must be 0. Every flop is a scan flop, and every clock gate opens in shift through its test enable.
 
-The block has eight chains. Chain 2g + i enters at ``scan_in[2g+i]``, passes a segment of top registers and a
-lockup latch, continues through chain i of partition g and leaves at ``scan_out[2g+i]``.
+The block has eight chains. Chain 2g + i enters at ``scan_in[2g+i]``, passes chain i of partition g, then a lockup
+latch placed below that partition's ``scan_out`` pin, then a segment of top registers, and leaves at
+``scan_out[2g+i]``. The latch is needed because the partition chain and the top segment hang on different subtrees
+of the clock.
 
-.. list-table:: Scan chains, runs 13 and 15
+.. list-table:: Scan chains, release 1.0 (commit c97a221)
    :header-rows: 1
 
    * - Chain
      - Partition and its chain
-     - Top flops
      - Partition flops
+     - Top flops
      - Flops in all
    * - 0
      - ``u_group0``, 0
-     - 444
      - 2,814
-     - 3,258
+     - 446
+     - 3,260
    * - 1 to 7
      - ``u_group0`` to ``u_group3``, 1 and 0 in turn
-     - 443
      - 2,814
-     - 3,257
+     - 445
+     - 3,259
 
-A full load takes 3,258 shift cycles, 163 us at 20 MHz.
+The lengths are those of the chain files that the flow wrote, and they count flops only, not the lockup latches.
+The chains hold all 26,073 scan flops of the block, and the scan simulation of the release shifted every chain of
+both levels. A full load takes 3,260 shift cycles, 163 us at 20 MHz.
 
 
 Power
@@ -248,10 +275,13 @@ ring must reach them.
      - 25.74
 
 The static drop allowed on each rail is 3% of the supply. The top takes 2.0% and each partition 1.0%, because their
-drops add, which leaves nothing for the pad ring and the package. The analysis assumes 3 mW for each SRAM, 18 mW
-for the six, and takes the logic's power from the activity of the sustained workload of the testbench.
+drops add, which leaves nothing for the pad ring and the package. The analysis takes the logic's power from the
+activity of the sustained workload of the testbench, and the block draws 107.2 mW on it at tt. Each partition
+counts with the 13.8 mW of its own run. Each SRAM is taken at the power that the kit's typical Liberty gives at
+that activity plus an assumed 3 mW, which comes to 5.23 mW for each 2 KB macro and 4.54 mW for each 1 KB macro,
+30.0 mW for the six.
 
-.. list-table:: Static IR drop
+.. list-table:: Static IR drop, release 1.0 (commit c97a221)
    :header-rows: 1
 
    * - Level
@@ -259,10 +289,12 @@ for the six, and takes the logic's power from the activity of the sustained work
      - Result
    * - ``channel_group``
      - 1.0%
-     - 0.008% (run 13)
+     - 0.0073% (0.13 mV), fed at its 24 met4 pin shapes
    * - ``lemhi_roc``
      - 2.0%
-     - release run (the top's last whole run could not analyse IR drop with the corrected feed points)
+     - 0.522% (9.4 mV, worst over ``u_group1``), fed at the 18 points of each supply above
+
+The two levels add to 0.53% of the supply.
 
 
 Views
@@ -270,35 +302,74 @@ Views
 
 ``make handoff`` writes the views of the routed block to ``build/handoff/``. Each Liberty view is written in an
 OpenROAD session of its own corner, from parasitics extracted with the PDK's rules for that corner, so that the
-fast view keeps the fast clock-to-output. The timing views leave out the ports' driving cells, because
-``write_timing_model`` would count them into every arc.
+fast view keeps the fast clock-to-output. The partition enters these sessions through functional views of its own,
+written with the partition's ``func.sdc`` and so with ``scan_mode`` held at 0. The timing views leave out the ports'
+driving cells, because ``write_timing_model`` would count them into every arc.
 
-.. list-table::
+.. list-table:: Hand-off files of release 1.0 (commit c97a221)
    :header-rows: 1
 
    * - File
+     - Size (bytes)
      - Contents
    * - ``lemhi_roc.gds``
+     - 98,128,286
      - Layout with the partitions and the SRAMs merged in
    * - ``lemhi_roc.lef``
+     - 196,902
      - Abstract: outline, pins, obstructions on met1 to met5
-   * - ``lemhi_roc_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - Timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, functional mode
+   * - ``lemhi_roc_slow.lib``
+     - 1,139,844
+     - Timing model at ss_100C_1v60, functional mode
+   * - ``lemhi_roc_typical.lib``
+     - 1,139,809
+     - Timing model at tt_025C_1v80, functional mode
+   * - ``lemhi_roc_fast.lib``
+     - 1,139,807
+     - Timing model at ff_n40C_1v95, functional mode
    * - ``lemhi_roc.v``
+     - 3,012,510
      - Final netlist without physical-only cells, with ``channel_group`` as a black box and the SRAMs as kit macros
-   * - ``lemhi_roc_slow.spef``, ``_typical.spef``, ``_fast.spef``
-     - Parasitics of the top level. The partitions' own parasitics are written by their sign-off run
-   * - ``func.sdc``, ``shift.sdc``, ``ports.sdc``
-     - Constraints of the two modes. Both source ``ports.sdc`` by its path in the repository and the sign-off
-       command's ``sdc.tcl`` for ``at_mean_arrival``, so an integrator either keeps that layout or replaces
-       the port budgets with its own
+   * - ``lemhi_roc_slow.spef``
+     - 27,875,481
+     - Parasitics of the top level at ss_100C_1v60
+   * - ``lemhi_roc_typical.spef``
+     - 27,557,897
+     - Parasitics of the top level at tt_025C_1v80
+   * - ``lemhi_roc_fast.spef``
+     - 27,278,008
+     - Parasitics of the top level at ff_n40C_1v95
+   * - ``func.sdc``
+     - 279
+     - Constraints of functional operation
+   * - ``shift.sdc``
+     - 291
+     - Constraints of scan shift
+   * - ``ports.sdc``
+     - 3,490
+     - Port budgets, loads and derates of both modes
+   * - ``views_slow.log``, ``views_typical.log``, ``views_fast.log``
+     - 1,175 each
+     - OpenROAD logs of the three view sessions
+   * - ``channel_group_func/``
+     - 78,770,697 in ten files
+     - Functional views of the partition at the three corners (Liberty, SPEF and logs) and its abstract LEF
 
-After writing the views, ``make handoff`` compares each Liberty view with the flat timing of both levels at its
-corner. Both sides are timed alike, with input and output delays of 0 ns on ``clk``, no derates and no
-uncertainty, and every port's clock-to-output and setup figure must agree within 0.25 ns. The table below gives
-the largest difference of any bit on run 15's database. A positive difference means the Liberty is pessimistic.
+Both ``func.sdc`` and ``shift.sdc`` source ``ports.sdc`` by its path in the repository, and ``ports.sdc`` sources
+the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so an integrator either keeps that layout or replaces
+the port budgets with its own.
 
-.. list-table:: Liberty against the flat block, run 15 (ns)
+After writing the views, ``make handoff`` checks them. The LEF, the GDS and the placed database agree on the
+outline (0, 0 to 3,093.04, 1,661.10 um), on the supply pins and on all 1,197 signal pins, none of whose shapes
+differ. The LEF and the database also agree on the pins of each edge and their order along it (1,152 north,
+45 south, none east or west).
+
+Each Liberty view is then compared with the flat timing of both levels at its corner. Both sides are timed alike,
+with input and output delays of 0 ns on ``clk``, no derates and no uncertainty, and every port's clock-to-output and
+setup figure must agree within 0.25 ns. The table below gives the largest difference of any bit. A positive
+difference means the Liberty is pessimistic.
+
+.. list-table:: Liberty against the flat block, release 1.0 (commit c97a221) (ns)
    :header-rows: 1
 
    * - Ports and figure
@@ -306,34 +377,38 @@ the largest difference of any bit on run 15's database. A positive difference me
      - tt_025C_1v80
      - ff_n40C_1v95
    * - ``afe_dac``, ``afe_sample``, ``afe_reset``, ``afe_trim`` clock-to-output
-     - -0.117
-     - -0.053
-     - -0.022
+     - +0.060
+     - +0.048
+     - +0.034
    * - ``relay_tx``, ``relay_rx_hold`` clock-to-output
-     - +0.116
+     - +0.087
      - +0.080
      - +0.059
    * - ``scan_out`` clock-to-output
-     - -0.098
-     - -0.039
-     - -0.010
+     - +0.053
+     - +0.033
+     - +0.025
    * - ``afe_comp`` setup
-     - +0.111
-     - +0.059
-     - +0.027
-   * - ``relay_rx``, ``relay_tx_hold``, ``chip_id``, ``scan_in`` setup
+     - +0.010
+     - +0.005
+     - +0.002
+   * - ``relay_rx``, ``relay_tx_hold``, ``chip_id`` setup
      - 0.000
      - 0.000
      - 0.000
+   * - ``scan_in`` setup
+     - -0.011
+     - +0.003
+     - -0.002
    * - ``rst_n`` setup
-     - +4.168
-     - +2.254
-     - +1.462
+     - -0.005
+     - -0.001
+     - +0.001
 
-The ``rst_n`` setup of the Liberty views is pessimistic by the delay of the scan-mode reset bypass. The partition's
-views are written with scan_mode left free, so in the top's model ``rst_n`` reaches every partition flop's reset
-through the bypass, which in functional operation is closed. The check fails on that row until the partition's
-functional views hold scan_mode at 0.
+The largest difference is +0.087 ns on ``relay_rx_hold[3]`` at ss. Because the partition's views are functional,
+``rst_n`` reaches the partition flops only through their synchronizers, and its setup figure agrees with the flat
+block. The check also confirmed that it fails on a LEF 1 um wider with ``afe_comp[0]`` moved 0.5 um and on the fast
+Liberty compared with the slow block, and it ended with ``HANDOFF PASS``.
 
 
 Estimates
@@ -344,6 +419,7 @@ The following figures rest on models or assumptions that the layout does not mea
 * every timing figure of a path that starts or ends at an SRAM, because the macros have a typical Liberty only.
   Their timing is derated by 10% at every corner
 * the SRAM part of the Liberty views' arcs, for the same reason
-* the IR drop, which takes each SRAM at 3 mW
+* the power and the IR drop, which take each SRAM at its typical Liberty power plus an assumed 3 mW, and which
+  leave out glitch power because the activity comes from a simulation without cell delays
 * the relay link's hold margin, which rests on the assumed 1.3 ns spread of insertion delay between chips and
   0.2 ns of board skew

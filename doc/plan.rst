@@ -443,8 +443,9 @@ names as sources.
 
 The static drop limit of 3% per rail is split between the levels because
 their drops add, 2.0% (32 mV at 1.60 V) for the top and 1.0% (16 mV) for a
-partition. Each SRAM is taken at 3 mW, 18 mW for the six, and the logic's
-power comes from the activity of the sustained workload.
+partition. Each SRAM is taken at the power that its typical Liberty gives for
+the activity of the sustained workload plus an assumed 3 mW, and the logic's
+power comes from the same activity.
 
 
 Timing budgets

@@ -301,6 +301,6 @@ Release bars and hand-off
 ::
 
     SIGNOFF PASS channel_group: 28 passed; not applicable: lock, frozen, macros, rebuilt, levels, faults
-    @@TOPRELEASE@@
+    SIGNOFF PASS lemhi_roc: 30 passed; not applicable: lock, frozen, rebuilt, faults
 
 ``make handoff`` on the same build wrote the views of doc/integration.rst and its check ended ``HANDOFF PASS``.
