@@ -20,7 +20,6 @@ Sign-off of channel_group
 ::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   frozen       the configuration freezes nothing
     PASS  design       14 of 14 items passed, 2 s
     PASS  size         2 of 2 items passed, 4 s
@@ -62,7 +61,6 @@ Sign-off of lemhi_roc
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  size         2 of 2 items passed, 2 s
     PASS  design       14 of 14 items passed, 3 s
     PASS  structure    7 of 7 items passed, 16 s

@@ -1,4 +1,4 @@
-# Read after the ORFS makefile, so that the helper sees the settings exactly
+# Read after the ORFS makefile, so that the stamp script sees the settings exactly
 # as the stage will.
 .PHONY: stage-stamp
 stage-stamp:
