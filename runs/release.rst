@@ -93,56 +93,6 @@ Sign-off of lemhi_roc
     N/A   faults       no [[fault]] is listed for this run
     N/A   record       17 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS lemhi_roc: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
-    PASS unclocked_sinks 0 (limit 0)
-    PASS partition_insertion 2.543 ns (limit 3.500)
-    PASS block_insertion 4.898 ns (limit 6.000)
-    PASS partition_skew 0.265 ns (limit 0.600)
-    PASS block_skew 0.572 ns (limit 0.800)
-    PASS mean_offset 0.180 ns (limit 0.400)
-    PASS dac_to_pin 1.424 ns (limit 1.500)
-    PASS unclocked_sinks 0 (limit 0)
-    PASS partition_insertion 1.421 ns (limit 3.500)
-    PASS block_insertion 2.714 ns (limit 6.000)
-    PASS partition_skew 0.153 ns (limit 0.600)
-    PASS block_skew 0.300 ns (limit 0.800)
-    PASS mean_offset 0.063 ns (limit 0.400)
-    PASS clock_pin_slew 0.126 ns (limit 0.150) at scan_lockup_0/GATE_N
-    PASS dac_to_pin 0.716 ns (limit 1.500)
-    PASS unclocked_sinks 0 (limit 0)
-    PASS partition_insertion 0.946 ns (limit 3.500)
-    PASS block_insertion 1.793 ns (limit 6.000)
-    PASS partition_skew 0.104 ns (limit 0.600)
-    PASS block_skew 0.204 ns (limit 0.800)
-    PASS mean_offset 0.031 ns (limit 0.400)
-    PASS dac_to_pin 0.459 ns (limit 1.500)
-    PASS unclocked_sinks 0 (limit 0)
-    PASS partition_insertion 2.543 ns (limit 3.500)
-    PASS block_insertion 4.898 ns (limit 6.000)
-    PASS partition_skew 0.265 ns (limit 0.600)
-    PASS block_skew 0.572 ns (limit 0.800)
-    PASS mean_offset 0.180 ns (limit 0.400)
-    PASS unclocked_sinks 0 (limit 0)
-    PASS partition_insertion 1.421 ns (limit 3.500)
-    PASS block_insertion 2.714 ns (limit 6.000)
-    PASS partition_skew 0.153 ns (limit 0.600)
-    PASS block_skew 0.300 ns (limit 0.800)
-    PASS mean_offset 0.063 ns (limit 0.400)
-    PASS clock_pin_slew 0.126 ns (limit 0.150) at scan_lockup_0/GATE_N
-    PASS unclocked_sinks 0 (limit 0)
-    PASS partition_insertion 0.946 ns (limit 3.500)
-    PASS block_insertion 1.793 ns (limit 6.000)
-    PASS partition_skew 0.104 ns (limit 0.600)
-    PASS block_skew 0.204 ns (limit 0.800)
-    PASS mean_offset 0.031 ns (limit 0.400)
-    PASS partition_utilization: 49.92% at the floorplan (target 50.0 +- 1.0)
-    PASS partition_aspect: 665.6 x 666.4 um, 0.999 to 1
-    PASS partition_channels: gaps 29.90, 29.90, 29.90 um (at most 30.0)
-    PASS block_aspect: 3093.0 x 1661.1 um, 1.862 to 1 (target 2.0 +- 0.2, wider than tall)
-    PASS hold_share_channel_group: 0.64% of 247323 um2 in 159 cells named hold* (under 8.0%)
-    PASS hold_share_lemhi_roc: 0.39% of 211146 um2 in 85 cells named hold* (under 8.0%)
-    PASS ir_drop_sum: 0.01% + 0.52% = 0.53% (at most 3.0%)
-    PASS partition_port_budgets: 200 figures of 25 ports in 2 modes agree
-    N/A clock_tree_slew: no set_max_transition -clock_path in constraints/lemhi_roc/func.sdc, constraints/lemhi_roc/shift.sdc
 
 ``lock`` is N/A because the clone stands alone without the specification's lock folder. CI runs the lock comparison in
 the checkout. ``record`` wrote the figures of both levels to runs/signoff.csv.
