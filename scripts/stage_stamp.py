@@ -7,7 +7,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-ROOT = Path.cwd().resolve()
+ROOT = Path(os.path.abspath(os.getcwd()))
 
 ORFS_STAGES = {
     "synth": ["synth"],
@@ -26,8 +26,10 @@ SCRIPT_SUFFIXES = {".tcl", ".sdc"}
 OWN_PREFIX = "LEMHI_"
 
 
+# Paths keep their links, so that a stamp does not depend on where a linked
+# build folder lies.
 def shown(path):
-    path = Path(path).resolve()
+    path = Path(os.path.abspath(path))
     return str(path.relative_to(ROOT)) if path.is_relative_to(ROOT) else str(path)
 
 
