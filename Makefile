@@ -200,3 +200,4 @@ include scripts/sim.mk
 include scripts/signoff.mk
 include scripts/ci.mk
 include scripts/release.mk
+include scripts/function_eco.mk

@@ -721,7 +721,7 @@ Writes to read-only registers are ignored.
      - HIT_WRITES
      - RO
      - 0
-     - Hit packets written into the hit FIFO, 16 bits
+     - Hit packets written into the hit FIFO, 16 bits, modulo 2\ :sup:`16`
 
 .. list-table:: Group registers (group-local address)
    :header-rows: 1
@@ -773,7 +773,11 @@ Writes to 0x04, 0x05 and 0x06 go into a shadow. A write to 0x07 loads all 32
 bits of PERIOD at once and restarts the interval count. A read of 0x04 to 0x07
 returns the active value, never the shadow.
 
-Each counter saturates at 0xFFFF. A read of its low byte (the even address)
+RX_ERR, TX_DROP and RELAY_DROP count totals and saturate at 0xFFFF.
+HIT_WRITES counts modulo 2\ :sup:`16`, so 0xFFFF is followed by 0x0000. This holds
+from release 1.1 on. In release 1.0 HIT_WRITES saturates at 0xFFFF like the
+other counters, so a rate read there is 0 once 65,535 hits have been written
+since reset or the last clear. A read of a counter's low byte (the even address)
 returns the low byte and copies the high byte into a holding register in the
 same cycle. A read of any counter's odd address returns that holding register,
 which all counters share, so a counter is read low byte first. A write to the
@@ -783,8 +787,10 @@ RELAY_DROP count the drops described under Forwarding rules. HIT_WRITES
 counts the hit packets that the packet builder writes into the hit FIFO, so
 the FIFO's write rate can be measured from outside the block. The
 counter is read twice, each time low byte first, while hits wait in the groups
-and the FIFO has room. The difference of the two values, divided by the cycles
-between the two low-byte reads, is the number of hits written per cycle.
+and the FIFO has room. The difference of the two values, taken modulo 2\ :sup:`16` and
+divided by the cycles between the two low-byte reads, is the number of hits
+written per cycle. It is correct while fewer than 65,536 hits are written
+between the two reads.
 
 
 Hit FIFO

@@ -1,4 +1,5 @@
-# checks of every landing: function sign-off of both levels, the bench's FIFO
+# checks of every landing: function sign-off of both levels and of the ECO's
+# patched sources, the bench's FIFO
 # rate on a slowed collector, the partition through global placement, the top
 # through floorplan, early sign-off and the floorplan rules
 
@@ -18,11 +19,12 @@ ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # an open item on the pending list keeps the verdict OPEN, which exits 0
-ci-function:
+ci-function: $(ECO1_DESIGN)
 	set -e; for level in $(LEVELS); do \
 		signoff run -j $(NUM_CORES) signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 			--out build/signoff/ci-$$level; \
 	done
+	signoff run -j $(NUM_CORES) signoff/$(ECO1_SIGNOFF).toml --only lock,design,bench --out build/signoff/ci-$(ECO1_SIGNOFF)
 
 # The top's synthesis and floorplan need a view of the partition. Here it comes
 # from the partition's global placement with an ideal clock, good enough for

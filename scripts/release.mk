@@ -7,7 +7,8 @@ HANDOFF_LIBS = $(foreach corner,slow typical fast,$(HANDOFF_PARTITION)/$(PARTITI
 	$(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lib)
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-levels signoff-$(PARTITION) signoff-$(TOP) signoff-simulations signoff-checks handoff
+.PHONY: signoff signoff-levels signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO1_SIGNOFF) signoff-release \
+	signoff-simulations signoff-checks handoff
 
 # Every step runs even when one before it fails, so that one pass lists every
 # miss, and the target fails if any step did. The simulations need only the
@@ -17,7 +18,7 @@ signoff:
 	$(MAKE) -k signoff-checks; checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0
 
-signoff-levels: signoff-$(PARTITION) signoff-$(TOP)
+signoff-levels: signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO1_SIGNOFF) signoff-release
 
 signoff-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 	signoff run -j $(NUM_CORES) signoff/$(PARTITION).toml $(SIGNOFF_ARGS)
@@ -26,11 +27,25 @@ signoff-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 signoff-$(TOP): $(TOP_FINAL) signoff-$(PARTITION)
 	signoff run -j $(NUM_CORES) signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
-signoff-simulations: $(ECO_RESULTS)/6_final.odb $(TOP_FINAL)
-	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) scan-sim-$(TOP) reset-sim-$(TOP) sim-selftest
+# the ECO's top, with the partition of release 1.0
+signoff-$(ECO1_SIGNOFF): $(ECO1_RESULTS)/6_final.odb signoff-$(PARTITION)
+	signoff run -j $(NUM_CORES) signoff/$(ECO1_SIGNOFF).toml $(SIGNOFF_ARGS)
 
+signoff-release: $(ECO1_RESULTS)/6_final.odb signoff-$(PARTITION)
+	signoff run -j $(NUM_CORES) signoff/$(ECO1_SIGNOFF).toml --release --out $(SIGNOFF_DIR)/release-$(ECO1_SIGNOFF)
+
+# The released top is the ECO's, so its simulations run on that netlist and
+# the patched sources.
+signoff-simulations: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb
+	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) sim-selftest; partition=$$?; \
+	$(MAKE) -k $(ECO1_SIMULATIONS) eco1-counter-test; top=$$?; \
+	test $$partition -eq 0 -a $$top -eq 0
+
+# The flat checks run on both tops, so that the clock figures before and
+# after the ECO stand side by side.
 signoff-checks:
 	$(MAKE) -k flat-timing clock-report check-targets targets-selftest
+	$(MAKE) -k $(ECO1_CHECKS) flat-timing clock-report check-targets
 
 # one corner a session, so that each view keeps its own corner's delays
 HANDOFF_THREADS ?= $(NUM_CORES)

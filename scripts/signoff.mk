@@ -13,12 +13,14 @@ FLAT_KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 FLAT_SRAM_LIBS = $(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lib)
 
 # netlists and parasitics, from signoff where it has extracted a level, else
-# written here from the database
-flat_source = $(if $(filter auto,$(FLAT_VIEWS)),$(if $(wildcard $(SIGNOFF_DIR)/$(1)/parasitics/ss_100C_1v60.spef),signoff,own),$(FLAT_VIEWS))
+# written here from the database; an ECO's top has a sign-off run of its own
+FLAT_TOP_SIGNOFF ?= $(TOP)
+flat_run_name = $(if $(filter $(TOP),$(1)),$(FLAT_TOP_SIGNOFF),$(1))
+flat_source = $(if $(filter auto,$(FLAT_VIEWS)),$(if $(wildcard $(SIGNOFF_DIR)/$(call flat_run_name,$(1))/parasitics/ss_100C_1v60.spef),signoff,own),$(FLAT_VIEWS))
 flat_db = $(if $(filter $(TOP),$(1)),$(FLAT_TOP_DB),$(FLAT_PARTITION_DB))
 flat_own = $(FLAT_DIR)/views/$(1)/$(basename $(notdir $(call flat_db,$(1))))
-flat_netlist = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_DIR)/$(1)/layout/final.v,$(call flat_own,$(1))/final.v)
-flat_spef = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_DIR)/$(1)/parasitics,$(call flat_own,$(1)))/$(2).spef
+flat_netlist = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_DIR)/$(call flat_run_name,$(1))/layout/final.v,$(call flat_own,$(1))/final.v)
+flat_spef = $(if $(filter signoff,$(call flat_source,$(1))),$(SIGNOFF_DIR)/$(call flat_run_name,$(1))/parasitics,$(call flat_own,$(1)))/$(2).spef
 FLAT_VIEW_FILES = $(foreach level,$(LEVELS),$(call flat_netlist,$(level)) \
 	$(if $(filter signoff,$(call flat_source,$(level))),$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))))
 
@@ -66,7 +68,7 @@ clock-report: $(FLAT_SESSIONS)
 	$(FLAT_REPORT) --report clocks
 
 TARGET_INPUTS = --floorplan-db $(FLAT_FLOORPLAN_DB) --partition-db $(FLAT_PARTITION_DB) --top-db $(FLAT_TOP_DB) \
-	--signoff-dir $(SIGNOFF_DIR) --sessions $(FLAT_RUN) --sdc $(foreach mode,$(FLAT_MODES),constraints/$(TOP)/$(mode).sdc)
+	--signoff-dir $(SIGNOFF_DIR) --top $(FLAT_TOP_SIGNOFF) --sessions $(FLAT_RUN) --sdc $(foreach mode,$(FLAT_MODES),constraints/$(TOP)/$(mode).sdc)
 
 check-targets: $(FLAT_SESSIONS)
 	$(PYTHON) scripts/check_targets.py $(TARGET_INPUTS)

@@ -7,6 +7,7 @@ CHANNEL_GROUP_NETLIST ?= $(call SIM_FINAL,channel_group)
 CHANNEL_GROUP_CHAINS ?= $(call SIM_RESULTS,channel_group)/scan_chains.txt
 LEMHI_ROC_NETLIST ?= $(call SIM_FINAL,lemhi_roc)
 LEMHI_ROC_CHAINS ?= $(call SIM_RESULTS,lemhi_roc)/scan_chains.txt
+LEMHI_ROC_RTL ?= $(SIM_ROOT)/rtl
 
 .PHONY: scan-sim-channel_group scan-sim-lemhi_roc reset-sim-channel_group reset-sim-lemhi_roc sim-selftest bench-selftest
 
@@ -25,7 +26,7 @@ reset-sim-channel_group:
 	  --work $(SIM_BUILD)/reset_channel_group_netlist
 
 reset-sim-lemhi_roc:
-	$(SIM_ROOT)/scripts/reset_sim --level lemhi_roc --rtl $(SIM_ROOT)/rtl --work $(SIM_BUILD)/reset_lemhi_roc_rtl
+	$(SIM_ROOT)/scripts/reset_sim --level lemhi_roc --rtl $(LEMHI_ROC_RTL) --work $(SIM_BUILD)/reset_lemhi_roc_rtl
 	$(SIM_ROOT)/scripts/reset_sim --level lemhi_roc --netlist $(LEMHI_ROC_NETLIST) \
 	  --partition-netlist $(CHANNEL_GROUP_NETLIST) --work $(SIM_BUILD)/reset_lemhi_roc_netlist
 
