@@ -3,7 +3,7 @@ set corner $::env(FLAT_CORNER)
 set clocks $::env(FLAT_CLOCKS)
 set out $::env(FLAT_OUT)
 file mkdir $out
-file delete $out/timing.tsv $out/clocks.tsv
+file delete $out/timing.tsv $out/clocks.tsv $out/worst_setup.rpt $out/worst_hold.rpt
 
 # libraries of the corner
 foreach lib $::env(FLAT_LIBS) { read_liberty $lib }
@@ -114,6 +114,11 @@ foreach side {max min} {
   section $side afe_comp_in -from [get_ports {afe_comp[*]}]
   section $side afe_dac_out -to [get_ports {afe_dac[*]}]
 }
+
+# three worst paths of each group, setup at the slow corner and hold at the fast
+set worst_fields {-group_path_count 3 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout} -digits 4}
+if {[string match ss_* $corner]} { report_checks -path_delay max {*}$worst_fields > worst_setup.rpt }
+if {[string match ff_* $corner]} { report_checks -path_delay min {*}$worst_fields > worst_hold.rpt }
 
 # each placement of the partition
 foreach group $groups {

@@ -67,6 +67,24 @@ clock-report: $(FLAT_SESSIONS)
 	@cat $(subst timing.tsv,clocks.txt,$(FLAT_SESSIONS))
 	$(FLAT_REPORT) --report clocks
 
+# three worst setup and hold paths of each level's sign-off and of flat timing
+# Both folders are settings, since a top with an ECO is signed off and timed
+# flat in folders of its own. Flat sessions are made here only for this
+# checkout's own run.
+WORST_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/$(TOP)
+WORST_PARTITION_SIGNOFF ?= $(SIGNOFF_DIR)/$(PARTITION)
+WORST_FLAT_RUN ?= $(FLAT_RUN)
+WORST_PATHS = build/worst_paths_$(notdir $(WORST_TOP_SIGNOFF)).txt
+WORST_INPUTS = --level $(notdir $(WORST_PARTITION_SIGNOFF))=$(WORST_PARTITION_SIGNOFF) \
+	--level $(notdir $(WORST_TOP_SIGNOFF))=$(WORST_TOP_SIGNOFF) --flat $(WORST_FLAT_RUN) --modes $(FLAT_MODES)
+
+.PHONY: worst-paths worst-paths-selftest
+worst-paths: $(if $(filter $(FLAT_RUN),$(WORST_FLAT_RUN)),$(FLAT_SESSIONS))
+	$(PYTHON) scripts/worst_paths.py $(WORST_INPUTS) --out $(WORST_PATHS)
+
+worst-paths-selftest: $(if $(filter $(FLAT_RUN),$(WORST_FLAT_RUN)),$(FLAT_SESSIONS))
+	$(PYTHON) scripts/worst_paths.py $(WORST_INPUTS) --selftest build/worst_paths_selftest
+
 TARGET_INPUTS = --floorplan-db $(FLAT_FLOORPLAN_DB) --partition-db $(FLAT_PARTITION_DB) --top-db $(FLAT_TOP_DB) \
 	--signoff-dir $(SIGNOFF_DIR) --top $(FLAT_TOP_SIGNOFF) --sessions $(FLAT_RUN) --sdc $(foreach mode,$(FLAT_MODES),constraints/$(TOP)/$(mode).sdc)
 
