@@ -172,7 +172,8 @@ def clock_sections(mode, corner):
         checks.append("clock_pin_slew")
     if mode == "func":
         checks.append("dac_to_pin")
-    figures = [f"{group}_{part}" for group in GROUPS for part in ("pin", "registers")] + ["clock_pin_slew", "clock_tree_slew"]
+    figures = [f"{group}_{part}" for group in GROUPS for part in ("pin", "registers")] + \
+        ["clock_pin_slew", "clock_tree_slew", "clock_tree_slew_net"]
     return checks, figures
 
 

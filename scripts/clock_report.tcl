@@ -101,7 +101,7 @@ foreach name $unclocked {
 puts $report ""
 puts $report [format "block: %d sinks, %.3f to %.3f ns, mean %.3f, skew %.3f" [llength $every] $low_all $high_all $mean_all $block_skew]
 
-# slew at the sinks and on every pin of the tree
+# slew at the sinks and on every pin of the tree, each with the pin it is reached from
 set worst_sink {0.0 -}
 foreach pin [concat $register_pins $sram_pins] {
   set slew [get_property $pin slew_max]
@@ -119,11 +119,14 @@ while {[llength $waiting]} {
     while {[$edges has_next]} {
       set next [[$edges next] to_pin]
       if {[dict exists $seen $next] || ![sta::is_clock $next]} continue
-      dict set seen $next 1
+      dict set seen $next $pin
       lappend waiting $next
       set slew [get_property $next slew_max]
       puts $tree [join [list [get_full_name $next] $slew] \t]
-      if {$slew > [lindex $worst_tree 0]} { set worst_tree [list $slew [get_full_name $next]] }
+      if {$slew > [lindex $worst_tree 0]} {
+        set worst_tree [list $slew [get_full_name $next]]
+        set slowest $next
+      }
     }
     $edges finish
   }
@@ -133,6 +136,125 @@ puts $report [format "clock-pin slew: %.3f ns at %s" {*}$worst_sink]
 puts $report [format "clock-tree slew: %.3f ns at %s, over %d pins" {*}$worst_tree [dict size $seen]]
 puts $tsv [join [list figure clock_pin_slew {*}$worst_sink] \t]
 puts $tsv [join [list figure clock_tree_slew {*}$worst_tree] \t]
+
+# placements from the DEF beside each level's netlist, in um
+set top_def [file join $::env(FLAT_ROOT) [file rootname $::env(FLAT_TOP_NETLIST)].def]
+set partition_def [file join $::env(FLAT_ROOT) [file rootname $::env(FLAT_PARTITION_NETLIST)].def]
+proc def_places {def names} {
+  set places [dict create]
+  if {![file exists $def]} { return $places }
+  set dbu [lindex [exec grep -m1 {^UNITS DISTANCE MICRONS} $def] 3]
+  set patterns {}
+  foreach name [lsort -unique $names] {
+    if {$name ne ""} { lappend patterns -e "- [string map {[ \\[ ] \\]} $name] " }
+  }
+  if {![llength $patterns]} { return $places }
+  catch {exec grep -F {*}$patterns $def} lines
+  foreach line [split $lines \n] {
+    if {[regexp {^\s*- (\S+) \S+ .*\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $line -> name x y orient]} {
+      dict set places [string map {\\[ [ \\] ]} $name] [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $orient]
+    }
+  }
+  return $places
+}
+
+# A partition instance is placed through its group, which must be unrotated.
+proc locate {names} {
+  set top [def_places $::top_def [lmap name $names { regsub {/.*} $name "" }]]
+  set inner [def_places $::partition_def [lmap name $names { regsub {^u_group\d/} $name "" }]]
+  set places [dict create]
+  foreach name $names {
+    if {[regexp {^(u_group\d)/(.+)$} $name -> group local]} {
+      if {![dict exists $top $group] || ![dict exists $inner $local]} continue
+      lassign [dict get $top $group] x0 y0 orient
+      lassign [dict get $inner $local] x y
+      if {$orient eq "N"} { dict set places $name [list [expr {$x0 + $x}] [expr {$y0 + $y}]] }
+    } elseif {[dict exists $top $name]} {
+      dict set places $name [lrange [dict get $top $name] 0 1]
+    }
+  }
+  return $places
+}
+
+# routed length of a net by layer, from the NETS section of its level's DEF
+proc routed_length {net} {
+  set def $::top_def
+  if {[regexp {^u_group\d/(.+)$} $net -> net]} { set def $::partition_def }
+  set lengths [dict create]
+  if {![file exists $def]} { return $lengths }
+  set dbu [lindex [exec grep -m1 {^UNITS DISTANCE MICRONS} $def] 3]
+  set ::env(CLOCK_DEF_NET) [string map {[ \\[ ] \\]} $net]
+  set text [exec awk {/^NETS /{nets = 1} nets && $1 == "-" && $2 == ENVIRON["CLOCK_DEF_NET"] {on = 1} on {print} on && /;[ \t]*$/ {exit}} $def]
+  regsub -all {\+ ROUTED} [string map {\n " "} $text] "\x01" text
+  regsub -all { NEW } $text "\x01" text
+  foreach statement [lrange [split $text \x01] 1 end] {
+    set layer [lindex $statement 0]
+    set last {}
+    foreach {point x y} [regexp -all -inline {\( (\S+) (\S+)(?: \S+)? \)} $statement] {
+      if {[llength $last]} {
+        if {$x eq "*"} { set x [lindex $last 0] }
+        if {$y eq "*"} { set y [lindex $last 1] }
+        set length [expr {(abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])) / double($dbu)}]
+        if {[dict exists $lengths $layer]} { set length [expr {$length + [dict get $lengths $layer]}] }
+        dict set lengths $layer $length
+      }
+      set last [list $x $y]
+    }
+  }
+  return $lengths
+}
+
+# the net of the worst tree pin: its driver, every load and the route
+# Antenna diodes are summed up, every other load is listed.
+if {[info exists slowest]} {
+  set driver [expr {[get_property $slowest direction] eq "output" ? $slowest : [dict get $seen $slowest]}]
+  set loads {}
+  foreach vertex [$driver vertices] {
+    set edges [$vertex out_edge_iterator]
+    while {[$edges has_next]} { lappend loads [[$edges next] to_pin] }
+    $edges finish
+  }
+  set net [get_full_name [get_nets -of_objects $driver]]
+  set places [locate [lmap pin [concat [list $driver] $loads] { get_full_name [$pin instance] }]]
+  set lengths [routed_length $net]
+  # The timer gives each capacitance as a min-max range, of which the larger figure is kept.
+  report_net -digits 4 $net > slow_net.rpt
+  regexp {Pin capacitance: *(?:\S+-)?(\S+)} [exec cat slow_net.rpt] -> pin_cap
+  regexp {Wire capacitance: *(?:\S+-)?(\S+)} [exec cat slow_net.rpt] -> wire_cap
+  set wire [tcl::mathop::+ 0.0 {*}[dict values $lengths]]
+  set layers [join [lmap {layer length} [lsort -stride 2 -index 0 $lengths] { format "%s %.1f" $layer $length }] ", "]
+  puts $report ""
+  puts $report [format "slowest clock net %s: %d loads, wire %.4f pF, pins %.4f pF, routed %.1f um (%s)" \
+    $net [llength $loads] $wire_cap $pin_cap $wire [expr {$layers eq "" ? "no route found" : $layers}]]
+  puts $tsv [join [list figure clock_tree_slew_net $net [get_full_name $driver] [[[$driver instance] cell] name] \
+    [format %.1f $wire] $wire_cap $pin_cap] \t]
+  lassign {none none} x0 y0
+  if {[dict exists $places [get_full_name [$driver instance]]]} { lassign [dict get $places [get_full_name [$driver instance]]] x0 y0 }
+  puts $report [format "  %-48s %-27s %9s %9s %9s %8s" pin cell "x um" "y um" "apart um" "slew ns"]
+  set diodes {}
+  foreach pin [concat [list $driver] $loads] {
+    set name [get_full_name $pin]
+    set cell [[[$pin instance] cell] name]
+    set slew [get_property $pin slew_max]
+    lassign {none none} x y
+    if {[dict exists $places [get_full_name [$pin instance]]]} { lassign [dict get $places [get_full_name [$pin instance]]] x y }
+    set apart none
+    if {$x ne "none" && $x0 ne "none"} { set apart [format %.1f [expr {abs($x - $x0) + abs($y - $y0)}]] }
+    puts $tsv [join [list net_pin [expr {$pin eq $driver ? "driver" : "load"}] $name $cell $x $y $slew] \t]
+    if {[string match *__diode_* $cell]} { lappend diodes [list $slew $x] }
+    if {[string match *__diode_* $cell] && $pin ne $slowest} continue
+    if {$x ne "none"} { lassign [list [format %.3f $x] [format %.3f $y]] x y }
+    puts $report [format "  %-48s %-27s %9s %9s %9s %8.4f" $name $cell $x $y $apart $slew]
+  }
+  if {[llength $diodes]} {
+    set slews [lmap diode $diodes { lindex $diode 0 }]
+    set spots [lsearch -all -inline -not [lmap diode $diodes { lindex $diode 1 }] none]
+    puts $report [format "  %d antenna diodes, slew %.4f to %.4f ns%s" [llength $diodes] \
+      [tcl::mathfunc::min {*}$slews] [tcl::mathfunc::max {*}$slews] \
+      [expr {[llength $spots] ? [format ", x %.1f to %.1f um" [tcl::mathfunc::min {*}$spots] [tcl::mathfunc::max {*}$spots]] : ""}]]
+  }
+  if {![dict size $places]} { puts $report "  not placed, since $top_def is missing or names none of these pins" }
+}
 
 # targets
 set checks [list \
