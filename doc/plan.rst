@@ -728,6 +728,57 @@ serve both modes, and through them the scan-mode reset bypass would lengthen
 the block's ``rst_n`` timing.
 
 
+Functional ECO
+==============
+
+Release 1.1 makes HIT_WRITES count modulo 2\ :sup:`16` (interface
+specification, "Registers wider than a byte") by an ECO on the routed top of
+release 1.0. The RTL, constraints and flow scripts of release 1.0 stay as they
+are, so ``make`` still rebuilds its databases, and the partition is not
+touched. The RTL, model, bench and test changes are one patch,
+``eco/hit_writes_wrap.patch``, which ``make eco1-source`` applies to a copy of
+``rtl/``, ``tb/``, ``model/`` and ``tests/`` under ``build/eco1/src/``. The copy
+is synthesized with the top's settings (``make eco1-synth``), from inside the
+copy so that the netlist names its sources as the base's netlist does.
+
+The base has no spare cells, so a metal-only change is not possible, and the
+change takes new cells in free sites. ``make eco1`` runs
+``flow/scripts/function_eco.tcl`` on the top's ECO database of release 1.0:
+
+#. ``flow/scripts/function_patch.py`` proves the base's synthesized netlist
+   against the new one in Yosys (``equiv_simple``, every other net matched by
+   name). The register inputs that it cannot prove equal are the ones whose
+   function changed, the D inputs of the 16 HIT_WRITES flops.
+#. Their fan-in cones are copied from the new netlist into the routed
+   netlist. A routed gate of the same function on the same inputs is used
+   instead of a copy. The flops are connected to the copies, and the logic that
+   fed only their old inputs is removed, with the antenna diodes on its nets.
+#. New cells start at the centroid of the cells that they connect to and are
+   legalized with every cell of the base locked, so no cell of the base moves.
+#. The copied gates keep the synthesized netlist's sizes and have no buffers.
+   Where timing on placement estimates shows a miss, ``repair_design`` and
+   ``repair_timing`` run with every cell and net of the base held
+   (``dont_touch``), so only the new logic is sized and buffered.
+#. The nets whose pins changed are routed again, antennas are repaired, and
+   fill is placed anew. The clock tree, the pins and the outline stay.
+
+``signoff/lemhi_roc_eco1.toml`` signs the ECO off with the same locked limits
+and the same settings as the top (``signoff/lemhi_roc.common.toml``). It names
+the patched copy's design description and the new synthesized netlist, and its
+``[frozen]`` table, started on the release 1.0 database, keeps the ports, the
+clock tree, the placement, the pins, their order and the outline. The removed
+cells are listed there by name. Its goals bound the cells added, removed and
+moved and the nets routed again.
+
+The top's bench cannot take HIT_WRITES to its wrap in its time budget, because
+the FIFO drains at one packet a frame once full and the wrap needs about 4.3
+million cycles. A unit bench of ``config_unit`` (``tb/counter_tb.sv`` in the
+patch, ``make eco1-counter-test``) takes every counter to 0xFFFF and past it,
+and ``make eco1-counter-selftest`` shows it failing on a saturating HIT_WRITES
+and a wrapping RELAY_DROP. The ECO's sign-off plants a saturating HIT_WRITES in
+the copy as a fault and requires the unit bench to fail on it.
+
+
 Hold closure
 ============
 

@@ -1,5 +1,5 @@
 # checks of every landing: function sign-off of both levels and of the ECO's
-# patched sources, the bench's FIFO
+# patched sources, the unit bench of the counters and its self-test, the bench's FIFO
 # rate on a slowed collector, the partition through global placement, the top
 # through floorplan, early sign-off and the floorplan rules
 
@@ -12,7 +12,7 @@ CI_SRAM_VIEWS = $(foreach sram,$(SRAMS),$(CI_VIEWS)/$(sram).lef $(CI_VIEWS)/$(sr
 
 .PHONY: ci ci-model ci-function ci-early ci-floorplan ci-selftest
 
-ci: ci-model ci-function bench-selftest ci-flow ci-early ci-floorplan ci-selftest
+ci: ci-model eco1-model ci-function bench-selftest eco1-counter-test eco1-counter-selftest ci-flow ci-early ci-floorplan ci-selftest
 	@echo "CI: every check passed"
 
 ci-model:

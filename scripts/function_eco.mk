@@ -44,14 +44,16 @@ eco1-synth: $(ECO1_NETLIST)
 # the new logic, placed in free sites and routed on the release database
 ECO1_SCRIPTS = flow/scripts/function_eco.tcl flow/scripts/function_patch.py
 $(ECO1_DIR)/stamps/eco: FORCE $(ECO1_BASE) $(ECO1_NETLIST) $(call results,$(TOP))/1_2_yosys.v \
-		$(MACRO_DIR)/$(PARTITION)_slow.lib $(SRAM_LIBS)
-	@$(STAMP) $@ --input $(filter-out FORCE,$^) $(ECO1_SCRIPTS)
+		$(MACRO_DIR)/$(PARTITION)_slow.lib $(MACRO_DIR)/$(PARTITION)_fast.lib $(SRAM_LIBS)
+	@$(STAMP) $@ --input $(filter-out FORCE,$^) $(ECO1_SCRIPTS) constraints/$(TOP)/flow.sdc constraints/$(TOP)/ports.sdc
 
 $(ECO1_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.gds &: $(ECO1_DIR)/stamps/eco
 	mkdir -p $(ECO1_RESULTS)
 	ECO_DB=$(ECO1_BASE) ECO_DIR=$(ECO1_RESULTS) ECO_WORK=$(ECO1_DIR) ECO_NETLIST=$(ECO1_NETLIST) \
 		ECO_BASE_NETLIST=$(call results,$(TOP))/1_2_yosys.v ECO_SDC=$(TOP_ECO_RESULTS)/6_final.sdc PYTHON=$(PYTHON) \
 		ECO_LIBERTY="$(FLAT_KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(MACRO_DIR)/$(PARTITION)_slow.lib $(SRAM_LIBS)" \
+		ECO_SLOW_LIBS="$(MACRO_DIR)/$(PARTITION)_slow.lib $(SRAM_LIBS)" ECO_FAST_LIBS="$(MACRO_DIR)/$(PARTITION)_fast.lib $(SRAM_LIBS)" \
+		LEMHI_SDC=constraints/$(TOP)/flow.sdc FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/function_eco.tcl > $(ECO1_DIR)/eco.log 2>&1 \
 		|| { tail -n 30 $(ECO1_DIR)/eco.log; exit 1; }
 	$(call orfs,$(TOP)) FLOW_VARIANT=$(ECO1) do-6_report do-gds
@@ -66,9 +68,13 @@ ECO1_CHECKS = FLAT_TOP_DB=$(ECO1_RESULTS)/6_final.odb FLAT_TOP_SIGNOFF=$(ECO1_SI
 # unit bench of the configuration counters, from the patched copy
 ECO1_COUNTER_DIR = $(ECO1_DIR)/counter_test
 
-.PHONY: eco1-counter-test eco1-counter-selftest
+.PHONY: eco1-counter-test eco1-counter-run eco1-counter-selftest
 
 eco1-counter-test: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory eco1-counter-run
+
+# without prerequisites, so that a planted fault in the copy stays
+eco1-counter-run:
 	rm -rf $(ECO1_COUNTER_DIR)
 	mkdir -p $(ECO1_COUNTER_DIR)
 	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
@@ -98,10 +104,38 @@ eco1-counter-selftest: $(ECO1_DESIGN)
 	! cmp -s $(ECO1_SRC)/rtl/config_unit.sv $(ECO1_COUNTER_SELFTEST)/saturating/rtl/config_unit.sv
 	! cmp -s $(ECO1_SRC)/rtl/config_unit.sv $(ECO1_COUNTER_SELFTEST)/wrapping/rtl/config_unit.sv
 	for copy in saturating wrapping; do \
-	  ! $(MAKE) --no-print-directory eco1-counter-test COUNTER_ROOT=$(ECO1_COUNTER_SELFTEST)/$$copy \
+	  ! $(MAKE) --no-print-directory eco1-counter-run COUNTER_ROOT=$(ECO1_COUNTER_SELFTEST)/$$copy \
 	    ECO1_COUNTER_DIR=$(ECO1_COUNTER_SELFTEST)/$$copy/test > $(ECO1_COUNTER_SELFTEST)/$$copy.log 2>&1 || exit 1; \
 	  grep -x 'COUNTER FAIL: [0-9]* errors' $(ECO1_COUNTER_SELFTEST)/$$copy/test/run.log || exit 1; \
 	done
 	grep -q 'HIT_WRITES read ffff, expected 0002' $(ECO1_COUNTER_SELFTEST)/saturating/test/run.log
 	grep -q 'RELAY_DROP read 0002, expected ffff' $(ECO1_COUNTER_SELFTEST)/wrapping/test/run.log
 	@echo "eco1-counter-selftest: the unit bench fails on a saturating HIT_WRITES and on a wrapping RELAY_DROP"
+
+# the patched model's own tests
+.PHONY: eco1-model
+eco1-model: $(ECO1_DESIGN)
+	cd $(ECO1_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model/test_model.py
+
+# the top bench's long run across the HIT_WRITES wrap, outside the sign-off bench
+.PHONY: eco1-wrap-test eco1-wrap-run eco1-wrap-selftest
+eco1-wrap-test: $(ECO1_DESIGN)
+	$(MAKE) --no-print-directory eco1-wrap-run
+
+eco1-wrap-run:
+	$(MAKE) --no-print-directory wrap-test WRAP_TEST_ROOT=$(CURDIR)/$(ECO1_SRC) WRAP_TEST_DIR=$(CURDIR)/$(ECO1_DIR)/wrap_test
+
+# The run must fail on release 1.0's config_unit, in which HIT_WRITES
+# saturates, and for that reason.
+ECO1_WRAP_SELFTEST = $(ECO1_DIR)/wrap_selftest
+eco1-wrap-selftest: $(ECO1_DESIGN)
+	rm -rf $(ECO1_WRAP_SELFTEST)
+	mkdir -p $(ECO1_WRAP_SELFTEST)/copy
+	cp -r $(addprefix $(ECO1_SRC)/,$(ECO1_TREES)) $(ECO1_WRAP_SELFTEST)/copy/
+	cp rtl/config_unit.sv $(ECO1_WRAP_SELFTEST)/copy/rtl/config_unit.sv
+	! cmp -s $(ECO1_SRC)/rtl/config_unit.sv $(ECO1_WRAP_SELFTEST)/copy/rtl/config_unit.sv
+	! $(MAKE) --no-print-directory wrap-test WRAP_TEST_ROOT=$(CURDIR)/$(ECO1_WRAP_SELFTEST)/copy \
+	  WRAP_TEST_DIR=$(CURDIR)/$(ECO1_WRAP_SELFTEST)/test > $(ECO1_WRAP_SELFTEST)/wrap-test.log 2>&1
+	grep 'BENCH ERROR \[HIT_WRITES\] .*after the wrap: HIT_WRITES .* read ff, expected' $(ECO1_WRAP_SELFTEST)/test/run.log
+	grep -v '^- ' $(ECO1_WRAP_SELFTEST)/test/run.log | tail -n 1 | grep '^BENCH FAIL'
+	@echo "eco1-wrap-selftest: the wrap run fails on a saturating HIT_WRITES"

@@ -38,14 +38,15 @@ signoff-release: $(ECO1_RESULTS)/6_final.odb signoff-$(PARTITION)
 # the patched sources.
 signoff-simulations: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb
 	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) sim-selftest; partition=$$?; \
-	$(MAKE) -k $(ECO1_SIMULATIONS) eco1-counter-test; top=$$?; \
+	$(MAKE) -k $(ECO1_SIMULATIONS) eco1-counter-test eco1-counter-selftest eco1-wrap-test eco1-wrap-selftest; top=$$?; \
 	test $$partition -eq 0 -a $$top -eq 0
 
 # The flat checks run on both tops, so that the clock figures before and
 # after the ECO stand side by side.
 signoff-checks:
-	$(MAKE) -k flat-timing clock-report check-targets targets-selftest
-	$(MAKE) -k $(ECO1_CHECKS) flat-timing clock-report check-targets
+	$(MAKE) -k flat-timing clock-report check-targets targets-selftest worst-paths worst-paths-selftest; base=$$?; \
+	$(MAKE) -k $(ECO1_CHECKS) flat-timing clock-report check-targets worst-paths; eco=$$?; \
+	test $$base -eq 0 -a $$eco -eq 0
 
 # one corner a session, so that each view keeps its own corner's delays
 HANDOFF_THREADS ?= $(NUM_CORES)

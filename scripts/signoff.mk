@@ -71,7 +71,7 @@ clock-report: $(FLAT_SESSIONS)
 # Both folders are settings, since a top with an ECO is signed off and timed
 # flat in folders of its own. Flat sessions are made here only for this
 # checkout's own run.
-WORST_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/$(TOP)
+WORST_TOP_SIGNOFF ?= $(SIGNOFF_DIR)/$(FLAT_TOP_SIGNOFF)
 WORST_PARTITION_SIGNOFF ?= $(SIGNOFF_DIR)/$(PARTITION)
 WORST_FLAT_RUN ?= $(FLAT_RUN)
 WORST_PATHS = build/worst_paths_$(notdir $(WORST_TOP_SIGNOFF)).txt

@@ -76,3 +76,39 @@ bench-selftest:
 	grep '^BENCH FAIL' $(BENCH_SELFTEST_DIR)/workload.log
 	! grep -q '^BENCH PASS' $(BENCH_SELFTEST_DIR)/workload.log
 	@echo "bench-selftest: the workload run fails on the FIFO rate of the slowed collector"
+
+# HIT_WRITES across its wrap and an RX_ERR at 0xFFFF take over four million
+# cycles at the top, so this run stays out of the sign-off bench. It is built
+# with the sign-off bench's files, defines and flags, except that the kit's cell
+# Verilog stands in for the clock gate model that signoff writes. The SRAM
+# models are copied with VERBOSE at 0, as signoff does, because each access
+# would otherwise print a line and the log would outgrow its 50 MB limit. A
+# last line other than BENCH PASS, Verilator's report aside, fails.
+WRAP_TEST_ROOT ?= $(SIM_ROOT)
+WRAP_TEST_DIR ?= $(SIM_ROOT)/build/wrap_test
+WRAP_TEST_SRAMS = sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_2kbyte_1rw1r_32x512_8
+WRAP_TEST_MODELS = $(KIT_MODELS)/primitives.v $(KIT_MODELS)/sky130_fd_sc_hd.v \
+  $(foreach sram,$(WRAP_TEST_SRAMS),$(WRAP_TEST_DIR)/$(sram).v)
+
+.PHONY: wrap-test
+
+wrap-test:
+	rm -rf $(WRAP_TEST_DIR)
+	mkdir -p $(WRAP_TEST_DIR)
+	for sram in $(WRAP_TEST_SRAMS); do \
+	  sed 's/^\( *parameter VERBOSE = \)1 *;/\10 ;/' $(SRAM_MODELS)/$$sram.v > $(WRAP_TEST_DIR)/$$sram.v || exit 1; \
+	  grep -q 'parameter VERBOSE = 0 ;' $(WRAP_TEST_DIR)/$$sram.v || exit 1; \
+	done
+	cd $(WRAP_TEST_ROOT) && verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --Mdir $(WRAP_TEST_DIR)/obj \
+	  --cc --main --exe --prefix Vbench --top-module lemhi_roc_tb -o bench --x-initial unique --x-assign unique \
+	  --output-groups 4 --output-split-cfuncs 1000 -I$(WRAP_TEST_ROOT)/tb -I$(WRAP_TEST_ROOT)/rtl -I$(WRAP_TEST_ROOT) \
+	  $(WRAP_TEST_MODELS) $(addprefix $(WRAP_TEST_ROOT)/,$(TOP_RTL) $(TOP_BENCH)) > $(WRAP_TEST_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(WRAP_TEST_DIR)/build.log; exit 1; }
+	$(MAKE) -s -C $(WRAP_TEST_DIR)/obj -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 OBJCACHE= \
+	  > $(WRAP_TEST_DIR)/compile.log 2>&1 || { tail -n 20 $(WRAP_TEST_DIR)/compile.log; exit 1; }
+	cd $(WRAP_TEST_ROOT) && prlimit --fsize=50000000 --core=0 --stack=1000000000 $(WRAP_TEST_DIR)/obj/bench \
+	  +verilator+seed+1 +test=hit_writes_wrap +period_ns=12.5 > $(WRAP_TEST_DIR)/run.log 2>&1 \
+	  || { tail -n 20 $(WRAP_TEST_DIR)/run.log; exit 1; }
+	grep -E '^(before|after|saturated|still|note)|^BENCH' $(WRAP_TEST_DIR)/run.log
+	grep -v '^- ' $(WRAP_TEST_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'

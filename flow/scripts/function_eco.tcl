@@ -1,3 +1,12 @@
+# cell and macro libraries, one corner each
+set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+dict for {corner library} {slow ss_100C_1v60 fast ff_n40C_1v95} {
+  read_liberty -corner $corner $kit_lib/sky130_fd_sc_hd__$library.lib
+  foreach macro_lib $::env(ECO_[string toupper $corner]_LIBS) {
+    read_liberty -corner $corner $macro_lib
+  }
+}
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
@@ -97,6 +106,48 @@ foreach inst [$block getInsts] {
 }
 source [file join [file dirname [info script]] legalize.tcl]
 detailed_placement
+
+# timing of the change, on placement estimates
+# The copied gates have the synthesized netlist's sizes and no buffers, so
+# they are repaired where this shows a miss. Every cell and net of the base
+# is held, so that only the new logic changes.
+set ::clock_tree_built 1
+read_sdc $::env(LEMHI_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
+set eco_net_names [lmap net $eco_nets { $net getName }]
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getName] ni $eco_net_names} {
+    $net setDoNotTouch 1
+  }
+}
+estimate_parasitics -placement
+set setup_slack [worst_slack -max]
+set hold_slack [worst_slack -min]
+set slew_misses [sta::max_slew_violation_count]
+set load_misses [sta::max_capacitance_violation_count]
+puts [format "eco: before repair, setup %.3f ns, hold %.3f ns, %d slew and %d load misses" \
+  $setup_slack $hold_slack $slew_misses $load_misses]
+# the top flow's margins, since routing adds slew that the estimate misses
+if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $load_misses} {
+  repair_design -slew_margin 40 -cap_margin 20
+  repair_timing -setup_margin 0.1 -hold_margin 0.05
+  detailed_placement
+  puts [format "eco: after repair, setup %.3f ns, hold %.3f ns, %d slew and %d load misses" \
+    [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
+    [sta::max_capacitance_violation_count]]
+}
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
@@ -109,7 +160,11 @@ foreach inst [$block getInsts] {
     incr moved
   }
 }
-puts "eco: [llength $eco_cells] cells added, $moved cells of the base moved"
+set added [lmap inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set inst
+}]
+puts "eco: [llength $added] cells added, $moved cells of the base moved"
 if {$moved} {
   error "eco: cells of the base moved"
 }
@@ -118,7 +173,7 @@ if {$moved} {
 foreach name $eco_targets {
   dict set rerouted $name 1
 }
-foreach inst $eco_cells {
+foreach inst $added {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
