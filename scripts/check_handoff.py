@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""Hold the hand-off views to the layout and to the block's own timing."""
+"""Hold the hand-off views to the layout, the sign-off and the block's own timing."""
 import argparse
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -11,6 +13,9 @@ from pathlib import Path
 import klayout.db
 
 CORNERS = {"slow": "ss_100C_1v60", "typical": "tt_025C_1v80", "fast": "ff_n40C_1v95"}
+MODES = {"func": 12.5, "shift": 50.0}
+CHECKS = ("layout", "liberty", "sdc", "netlists", "chains")
+SRAMS = ("sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8")
 GDS_LAYERS = {68: "met1", 69: "met2", 70: "met3", 71: "met4", 72: "met5"}
 BOUNDARY = (235, 4)
 PIN_DATATYPE = 16
@@ -35,12 +40,16 @@ foreach bterm [$block getBTerms] {
 
 # Both sessions time the ports alike: input and output delays of 0 ns on
 # the clock, no derates and no uncertainty, as write_timing_model sees them.
+# In shift, scan_en and scan_mode stay free, as in the shift views.
 PORT_FIGURES = r"""
-create_clock -name clk -period 12.5 [get_ports clk]
+set period $::env(HANDOFF_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
 set_propagated_clock [all_clocks]
 sta::set_recovery_removal_checks_enabled 1
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports scan_mode]
+if {$::env(HANDOFF_MODE) eq "func"} {
+  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports scan_mode]
+}
 set_load 0.010 [all_outputs]
 set timed_inputs {}
 foreach port [all_inputs] {
@@ -62,17 +71,18 @@ foreach port $timed_inputs {
     lappend slacks [get_property $end slack]
   }
   if {[llength $slacks]} {
-    puts $figures "[get_full_name $port]\tsetup\t[expr {12.5 - [tcl::mathfunc::min {*}$slacks]}]"
+    puts $figures "[get_full_name $port]\tsetup\t[expr {$period - [tcl::mathfunc::min {*}$slacks]}]"
   }
 }
 close $figures
 puts "FIGURES written"
 """
 
+# the hand-off's own netlists and parasitics, both levels joined
 BLOCK_SESSION = r"""
 foreach lib $::env(HANDOFF_LIBS) { read_liberty $lib }
-read_verilog [lindex $::env(HANDOFF_NETLISTS) 0]
-read_verilog [lindex $::env(HANDOFF_NETLISTS) 1]
+read_verilog $::env(HANDOFF_VIEWS)/channel_group.v
+read_verilog $::env(HANDOFF_VIEWS)/$::env(HANDOFF_DESIGN).v
 link_design $::env(HANDOFF_DESIGN)
 
 # the top's parasitics first, then each partition's joined onto its port nets
@@ -81,9 +91,28 @@ proc read_level_spef {file args} {
   read_spef {*}$args $file
   sta::set_path_divider /
 }
-read_level_spef [lindex $::env(HANDOFF_SPEF) 0]
-foreach group {u_group0 u_group1 u_group2 u_group3} {
-  read_level_spef [lindex $::env(HANDOFF_SPEF) 1] -path $group
+read_level_spef $::env(HANDOFF_VIEWS)/$::env(HANDOFF_DESIGN)_$::env(HANDOFF_VIEW).spef
+foreach group [get_cells -filter "ref_name == channel_group" *] {
+  read_level_spef $::env(HANDOFF_VIEWS)/channel_group_$::env(HANDOFF_VIEW).spef -path [get_full_name $group]
+}
+"""
+
+# A plain session on the hand-off SDC, with the checks that flat timing
+# enables beyond the SDC.
+SDC_SESSION = r"""
+read_sdc $::env(HANDOFF_SDC)
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+report_parasitic_annotation
+foreach side {max min} {
+  set worst {}
+  foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {![llength $worst] || $slack < [lindex $worst 0]} {
+      set worst [list $slack [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+    }
+  }
+  if {[llength $worst]} { puts "WORST\t$side\t[join $worst \t]" }
 }
 """
 
@@ -278,94 +307,480 @@ def compare_timing(block, model, tolerance):
     return rows
 
 
-def show(rows, header, widths):
+def show(rows, header, widths, digits=3):
     print("  ".join(f"{title:<{width}}" for title, width in zip(header, widths)))
     for row in rows:
         cells = []
         for value, width in zip(row, widths):
-            text = "-" if value is None else f"{round(value, 3) + 0.0:.3f}" if isinstance(value, float) else str(value)
+            text = "-" if value is None else f"{round(value, digits) + 0.0:.{digits}f}" if isinstance(value, float) else str(value)
             cells.append(f"{text:<{width}}")
         print("  ".join(cells).rstrip())
 
 
-def main():
+def digest(path):
+    sha = hashlib.sha256()
+    with open(path, "rb") as stream:
+        while block := stream.read(1 << 20):
+            sha.update(block)
+    return sha.hexdigest()
+
+
+def db_name(name):
+    """A Verilog identifier in the form that the database and the chain files use."""
+    if name.startswith("\\"):
+        return name[1:].strip().replace("[", "\\[").replace("]", "\\]")
+    return name.strip()
+
+
+def read_netlist(path):
+    """{module: {"ports": {bit: direction}, "cells": {instance: (master, {pin: net})}}}"""
+    text = Path(path).read_text()
+    modules = {}
+    for found in re.finditer(r"^module\s+(\S+)\s*\(.*?\);(.*?)^endmodule", text, re.S | re.M):
+        ports, widths, cells = {}, {}, {}
+        for statement in found[2].split(";"):
+            statement = " ".join(statement.split())
+            declared = re.fullmatch(r"(input|output|inout) (?:\[(\d+):(\d+)\] )?(\S+)", statement)
+            if declared:
+                direction, high, low, name = declared.groups()
+                if high is None:
+                    ports[name] = direction
+                else:
+                    widths[name] = (int(high), int(low))
+                    for bit in range(min(int(high), int(low)), max(int(high), int(low)) + 1):
+                        ports[f"{name}[{bit}]"] = direction
+                continue
+            if not statement or statement.startswith(("wire ", "reg ", "assign ")):
+                if statement.startswith("assign "):
+                    raise RuntimeError(f"{path}: assign statements are not read: {statement}")
+                continue
+            instance = re.fullmatch(r"(\S+) (\\\S+ |\S+) ?\((.*)\)", statement)
+            if not instance:
+                raise RuntimeError(f"{path}: unreadable statement: {statement[:120]}")
+            pins = {}
+            for pin, value in re.findall(r"\.(\w+)\s?\(((?:\\\S+ |[^()])*)\)", instance[3]):
+                value = value.strip()
+                if value.startswith("{"):
+                    pins[pin] = [db_name(part) for part in re.findall(r"\\\S+ |[^,{}\s]+", value[1:-1])]
+                elif value:
+                    pins[pin] = db_name(value)
+            cells[db_name(instance[2])] = (instance[1], pins)
+        modules[found[1]] = {"ports": ports, "widths": widths, "cells": cells}
+    if not modules:
+        raise RuntimeError(f"{path}: no module")
+    return modules
+
+
+def bit_pins(modules, master, pins):
+    """Pin bits of one instance. A bus pin is given as a concatenation, MSB
+    first, and a macro's bus, which no module here declares, ends at bit 0."""
+    bits = {}
+    for pin, value in pins.items():
+        if isinstance(value, list):
+            high, low = modules[master]["widths"][pin] if master in modules else (len(value) - 1, 0)
+            step = -1 if high >= low else 1
+            order = list(range(high, low + step, step))
+            if len(order) != len(value):
+                raise RuntimeError(f"{master} pin {pin} takes {len(order)} bits, given {len(value)}")
+            bits.update({f"{pin}[{bit}]": net for bit, net in zip(order, value)})
+        elif master in modules and pin in modules[master]["widths"]:
+            high, low = modules[master]["widths"][pin]
+            bits.update({f"{pin}[{bit}]": f"{value}[{bit}]" for bit in range(min(high, low), max(high, low) + 1)})
+        else:
+            bits[pin] = value
+    return bits
+
+
+def nets_of(cells, ports):
+    """The design as a set of nets, each the set of its instance pins and ports."""
+    nets = {}
+    for instance, (master, pins) in cells.items():
+        for pin, net in pins.items():
+            # write_verilog fills the open bits of a bus pin with _NC nets
+            if not re.fullmatch(r"_NC\d+", net):
+                nets.setdefault(net, set()).add((instance, pin))
+    for port, net in ports.items():
+        nets.setdefault(net, set()).add(("port", port))
+    return {frozenset(members) for members in nets.values()}
+
+
+def read_database(path):
+    """Masters, instances and ports of the sign-off's database dump, signal pins only."""
+    supply, masters, instances, ports, supplies = {}, {}, {}, {}, set()
+    master = None
+    for line in Path(path).read_text().splitlines():
+        fields = line.split("\t")
+        if fields[0] == "MASTER":
+            master = fields[1]
+            supply[master] = set()
+            masters[master] = set()
+        elif fields[0] == "PIN":
+            (supply if fields[2] in ("POWER", "GROUND") else masters)[master].add(fields[1])
+        elif fields[0] == "INSTANCE":
+            pins = dict(zip(fields[6::2], fields[7::2]))
+            instances[fields[1]] = (fields[2], {pin: net for pin, net in pins.items() if net and pin not in supply[fields[2]]})
+        elif fields[0] == "PORT":
+            ports[fields[1]] = fields[2]
+        elif fields[0] == "SUPPLY":
+            supplies.add(fields[1])
+    # physical-only cells have no signal pin and are not in the netlist
+    instances = {name: cell for name, cell in instances.items() if masters[cell[0]]}
+    return instances, {port: net for port, net in ports.items() if net not in supplies}
+
+
+def signoff_facts(folder, level):
+    """What the level's sign-off ran LVS against, from its report, command files and database dump."""
+    report = json.loads((folder / "report.json").read_text())
+    export = (folder / "layout" / "export.tcl").read_text()
+    dump = (folder / "decks" / "database.tcl").read_text()
+    here = re.search(r'set ::so::here "(.*)"', export)[1]
+    # The sign-off may have run in another checkout: paths are taken from
+    # the project's root, which lies above the sign-off folder.
+    suffix = f"/{folder.as_posix()}/layout"
+    if not here.endswith(suffix):
+        raise RuntimeError(f"{folder}/layout/export.tcl ran in {here}, not in a folder {folder}/layout")
+    root = here[: -len(suffix)]
+    exported = re.search(r'set ::so::odb "(.*)"', export)[1]
+    dumped = re.search(r'set ::so::odb "(.*)"', dump)[1]
+    lvs = report["checks"].get("lvs", {})
+    compared = [item["text"] for item in lvs.get("items", []) if item["name"] == f"top/{level}"]
+    return {"lvs": lvs.get("status"), "compared": compared[0] if compared else "", "inputs": report.get("inputs", {}),
+            "database": os.path.relpath(exported, root) if exported.startswith(root + "/") else exported,
+            "dumped": os.path.relpath(dumped, root) if dumped.startswith(root + "/") else dumped}
+
+
+def check_netlist(level, netlist, modules, database, signoff):
+    """Rows of (item, handed off, sign-off, verdict) for one level."""
+    rows = []
+    facts = signoff_facts(signoff, level)
+    rows.append(("LVS of the sign-off", facts["compared"] or "-", facts["lvs"], "PASS" if facts["lvs"] == "pass" else "FAIL"))
+    given = os.path.relpath(database)
+    rows.append(("database the sign-off exported", given, facts["database"], "PASS" if facts["database"] == given else "FAIL"))
+    recorded = facts["inputs"].get(given)
+    same = recorded == digest(database)
+    rows.append(("its content (sha256)", digest(database)[:16], (recorded or "not recorded")[:16], "PASS" if same else "FAIL"))
+    dumped = (signoff / "layout" / "final.odb").as_posix()
+    rows.append(("database that LVS compared with", dumped, facts["dumped"], "PASS" if facts["dumped"] == dumped else "FAIL"))
+
+    instances, ports = read_database(signoff / "decks" / "database.tsv")
+    module = modules[level]
+    cells = {name: (master, bit_pins(modules, master, pins)) for name, (master, pins) in module["cells"].items()}
+    only_netlist = sorted(set(cells) - set(instances))
+    only_database = sorted(set(instances) - set(cells))
+    masters = sorted(name for name in set(cells) & set(instances) if cells[name][0] != instances[name][0])
+    rows.append(("instances", len(cells), len(instances), "PASS" if not (only_netlist or only_database or masters) else "FAIL"))
+    for label, names in (("  only in the netlist", only_netlist), ("  only in the database", only_database),
+                         ("  of another master", masters)):
+        if names:
+            rows.append((label, len(names), ", ".join(names[:3]), "FAIL"))
+    netlist_nets = nets_of(cells, {port: port for port in module["ports"]})
+    database_nets = nets_of(instances, ports)
+    differ = netlist_nets ^ database_nets
+    rows.append(("nets", len(netlist_nets), len(database_nets), "PASS" if not differ else "FAIL"))
+    if differ:
+        example = sorted(min(differ, key=len))[:3]
+        rows.append(("  nets that differ", len(differ), " ".join(f"{cell}/{pin}" for cell, pin in example), "FAIL"))
+    rows.append(("ports", len(module["ports"]), len(ports), "PASS" if set(module["ports"]) == set(ports) else "FAIL"))
+    return rows
+
+
+def liberty_pins(path):
+    """{cell: ({input pins}, {output pin: function})} of a Liberty file."""
+    text = Path(path).read_text()
+    cells = {}
+    starts = [(found.start(), found[1]) for found in re.finditer(r'^\s*cell\s*\(\s*"?([\w$]+)"?\s*\)', text, re.M)]
+    for (start, name), (end, _) in zip(starts, starts[1:] + [(len(text), None)]):
+        inputs, outputs = set(), {}
+        body = text[start:end]
+        pins = [(found.start(), found[1]) for found in re.finditer(r'^\s*pin\s*\(\s*"?([\w\[\]]+)"?\s*\)', body, re.M)]
+        for (first, pin), (last, _) in zip(pins, pins[1:] + [(len(body), None)]):
+            direction = re.search(r"direction\s*:\s*\"?(\w+)", body[first:last])
+            function = re.search(r'function\s*:\s*"([^"]*)"', body[first:last])
+            if direction and direction[1] == "input":
+                inputs.add(pin)
+            elif direction and direction[1] == "output":
+                outputs[pin] = re.sub(r"[()\s]", "", function[1]) if function else ""
+        cells[name] = (inputs, outputs)
+    return cells
+
+
+class Design:
+    """The top netlist with the partition's module under each of its instances."""
+
+    def __init__(self, modules, top, library):
+        self.modules, self.top, self.library = modules, top, library
+        self.drivers = {}
+        for name, module in modules.items():
+            drivers = {}
+            for port, direction in module["ports"].items():
+                if direction == "input":
+                    drivers.setdefault(port, []).append(("port", port))
+            for instance, (master, pins) in module["cells"].items():
+                for pin, net in bit_pins(modules, master, pins).items():
+                    if self.is_output(master, pin):
+                        drivers.setdefault(net, []).append((instance, pin))
+            self.drivers[name] = drivers
+
+    def is_output(self, master, pin):
+        if master in self.modules:
+            return self.modules[master]["ports"].get(pin) == "output"
+        return pin in self.library.get(master, (set(), {}))[1]
+
+    def is_buffer(self, master):
+        inputs, outputs = self.library.get(master, (set(), {}))
+        return len(inputs) == 1 and len(outputs) == 1 and next(iter(outputs.values())) in inputs
+
+    def module_of(self, path):
+        if not path:
+            return self.top
+        master = self.modules[self.top]["cells"][path][0]
+        return master
+
+    def source(self, path, net):
+        """The cell pin or top port that drives a net, through buffers and across the partition's edge."""
+        for _ in range(1000):
+            module = self.module_of(path)
+            drivers = self.drivers[module].get(net, [])
+            if len(drivers) != 1:
+                return ("none", f"{len(drivers)} drivers on {path + '/' if path else ''}{net}")
+            instance, pin = drivers[0]
+            if instance == "port":
+                if not path:
+                    return ("port", pin)
+                net = bit_pins(self.modules, module, self.modules[self.top]["cells"][path][1])[pin]
+                path = ""
+                continue
+            master, pins = self.modules[module]["cells"][instance]
+            if master in self.modules:
+                path, net = instance, pin
+                continue
+            if self.is_buffer(master):
+                net = pins[next(iter(self.library[master][0]))]
+                continue
+            return (f"{path}/{instance}" if path else instance, pin)
+        raise RuntimeError(f"no end to the buffers before {net}")
+
+    def cell(self, name):
+        path, _, instance = name.rpartition("/")
+        if path and path not in self.modules[self.top]["cells"]:
+            return path, None
+        return path, self.modules[self.module_of(path)]["cells"].get(instance)
+
+    def master(self, name):
+        cell = self.cell(name)[1]
+        return cell[0] if cell else None
+
+    def input_net(self, name, pin):
+        path, cell = self.cell(name)
+        return path, (cell[1].get(pin) if cell else None)
+
+    def scan_cells(self):
+        found = set()
+        for instance, (master, pins) in self.modules[self.top]["cells"].items():
+            if master in self.modules:
+                found |= {f"{instance}/{inner}" for inner, (kind, _) in self.modules[master]["cells"].items()
+                          if "SCD" in self.library.get(kind, (set(), {}))[0]}
+            elif "SCD" in self.library.get(master, (set(), {}))[0]:
+                found.add(instance)
+        return found
+
+
+def read_chain_file(path):
+    chains = []
+    for line in Path(path).read_text().splitlines():
+        if line.startswith("#") or not line.strip():
+            continue
+        header = re.fullmatch(r"chain (\d+) (\S+) (\S+) (\d+)", line)
+        if header:
+            chains.append({"index": int(header[1]), "in": header[2], "out": header[3], "length": int(header[4]), "cells": []})
+        elif line.startswith("  ") and chains:
+            chains[-1]["cells"].append(line.strip())
+        else:
+            raise RuntimeError(f"{path}: unreadable line: {line}")
+    return chains
+
+
+def check_chains(path, design):
+    """Rows of (chain, ports, length, cells, latches, first break, verdict)."""
+    rows = []
+    listed = set()
+    for chain in read_chain_file(path):
+        cells = chain["cells"]
+        latches = [cell for cell in cells if "SCD" not in design.library.get(design.master(cell), (set(), {}))[0]]
+        flops = len(cells) - len(latches)
+        expected = ("port", chain["in"])
+        broken = ""
+        for cell in cells:
+            master = design.master(cell)
+            pin = "SCD" if master and "SCD" in design.library.get(master, (set(), {}))[0] else "D"
+            path, net = design.input_net(cell, pin)
+            if net is None:
+                broken = f"{cell}/{pin} is not in the netlist"
+                break
+            found = design.source(path, net)
+            if found != expected:
+                broken = f"{cell}/{pin} is driven from {'/'.join(found)}, not {'/'.join(expected)}"
+                break
+            expected = (cell, "Q")
+        if not broken:
+            found = design.source("", chain["out"])
+            if found != expected:
+                broken = f"{chain['out']} is driven from {'/'.join(found)}, not {'/'.join(expected)}"
+        listed |= set(cells)
+        verdict = "PASS" if not broken and flops == chain["length"] else "FAIL"
+        rows.append((chain["index"], f"{chain['in']} to {chain['out']}", chain["length"], flops, len(latches), broken or "-", verdict))
+    missing = design.scan_cells() - listed
+    rows.append(("all", "scan flops of the netlists", len(design.scan_cells()), len(listed & design.scan_cells()), "-",
+                 f"{len(missing)} in no chain" + (f", first {sorted(missing)[0]}" if missing else ""), "FAIL" if missing else "PASS"))
+    return rows
+
+
+def flat_worst(run, mode, corner):
+    """Worst setup and hold slack of the whole block in a flat-timing session."""
+    path = Path(run) / mode / corner / "timing.tsv"
+    worst = {}
+    for line in path.read_text().splitlines():
+        fields = line.split("\t")
+        if fields[2] == "all" and fields[4] != "none":
+            worst[fields[3]] = (float(fields[4]), fields[6], fields[7])
+    if set(worst) != {"max", "min"}:
+        raise RuntimeError(f"{path} has no worst slack of the whole block")
+    return worst
+
+
+def self_contained(path):
+    """Lines of an SDC that need another file or the sign-off's helpers."""
+    return [line.strip() for line in Path(path).read_text().splitlines()
+            if re.match(r"\s*(source|read_sdc|include)\b", line) or re.search(r"at_mean_arrival|mean_clock_arrival|::env|\$::", line)]
+
+
+def main(arguments=None):
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--design", default="lemhi_roc")
-    parser.add_argument("--db", required=True, help="the database the views were written from")
+    parser.add_argument("--partition", default="channel_group")
+    parser.add_argument("--db", required=True, help="the top's database the views were written from")
+    parser.add_argument("--partition-db", required=True, help="the partition's database")
+    parser.add_argument("--signoff", required=True, help="the top's sign-off folder")
+    parser.add_argument("--partition-signoff", required=True, help="the partition's sign-off folder")
+    parser.add_argument("--flat", required=True, help="the flat-timing run folder")
     parser.add_argument("--out", required=True)
     parser.add_argument("--threads", type=int, default=1)
     parser.add_argument("--kit-lib", required=True, help="folder of the standard-cell Liberty files")
-    parser.add_argument("--macro-libs", nargs="*", default=[])
-    parser.add_argument("--netlists", nargs=2, required=True, metavar=("PARTITION", "TOP"))
-    parser.add_argument("--spef", nargs=3, action="append", required=True, metavar=("CORNER", "TOP", "PARTITION"))
+    parser.add_argument("--sram-lib", required=True, help="folder of the kit's SRAM Liberty files")
+    parser.add_argument("--macro-libs", nargs="*", default=[], help="SRAM Liberty of the view sessions")
+    parser.add_argument("--checks", nargs="*", default=list(CHECKS), choices=CHECKS)
+    parser.add_argument("--modes", nargs="*", default=list(MODES), choices=list(MODES))
+    parser.add_argument("--corners", nargs="*", default=list(CORNERS.values()), choices=list(CORNERS.values()))
+    parser.add_argument("--block-figures", help="folder of the block's port figures from an earlier run, read instead of timed")
     parser.add_argument("--tolerance", type=float, default=0.25, help="largest Liberty-to-block difference, ns")
-    options = parser.parse_args()
+    parser.add_argument("--sdc-tolerance", type=float, default=0.010, help="largest SDC-to-flat slack difference, ns")
+    options = parser.parse_args(arguments)
     out = Path(options.out)
     out.mkdir(parents=True, exist_ok=True)
     views = Path(options.views)
     failed = []
+    views_of = {corner: view for view, corner in CORNERS.items()}
+    kit_srams = [f"{options.sram_lib}/{sram}_TT_1p8V_25C.lib" for sram in SRAMS]
 
     # layout: LEF against GDS and the database
-    lef_path = views / f"{options.design}.lef"
-    lef = lef_facts(lef_path, options.design)
-    gds = gds_facts(views / f"{options.design}.gds", options.design)
-    db = db_facts(options.db, out / "db_pins.log")
-    rows = compare_layout(lef, gds, db)
-    print(f"LEF against GDS and database, {lef_path}")
-    show(rows, ("item", "LEF", "GDS", "database", "verdict"), (34, 30, 30, 30, 7))
-    failed += [f"layout {row[0]}" for row in rows if row[4] == "FAIL"]
+    if "layout" in options.checks:
+        lef_path = views / f"{options.design}.lef"
+        lef = lef_facts(lef_path, options.design)
+        gds = gds_facts(views / f"{options.design}.gds", options.design)
+        db = db_facts(options.db, out / "db_pins.log")
+        rows = compare_layout(lef, gds, db)
+        print(f"LEF against GDS and database, {lef_path}")
+        show(rows, ("item", "LEF", "GDS", "database", "verdict"), (34, 30, 30, 30, 7))
+        failed += [f"layout {row[0]}" for row in rows if row[4] == "FAIL"]
 
-    # timing: Liberty against the block at each corner
-    spefs = {corner: (top, partition) for corner, top, partition in options.spef}
-    ports = netlist_ports(options.netlists[1], options.design)
-    wrapper = out / "handoff_model.v"
-    write_wrapper(ports, options.design, wrapper)
-    block_figures = {}
-    model_figures = {}
-    for view, corner in CORNERS.items():
-        if corner not in spefs:
-            failed.append(f"timing {corner}: no parasitics given")
+    # netlists: each level's against the database that its sign-off's LVS compared with
+    modules = {}
+    for level, database, signoff in ((options.partition, options.partition_db, options.partition_signoff),
+                                     (options.design, options.db, options.signoff)):
+        modules.update(read_netlist(views / f"{level}.v") if {"netlists", "chains"} & set(options.checks) else {})
+        if "netlists" not in options.checks:
             continue
-        libs = [f"{options.kit_lib}/sky130_fd_sc_hd__{corner}.lib", *options.macro_libs]
-        block_file = out / f"block_{corner}.tsv"
-        run("sta", BLOCK_SESSION + PORT_FIGURES, out / f"block_{corner}.log", threads=options.threads, libs=" ".join(libs),
-            netlists=" ".join(options.netlists), design=options.design, spef=" ".join(spefs[corner]), figures=block_file)
-        model_file = out / f"liberty_{view}.tsv"
-        run("sta", MODEL_SESSION + PORT_FIGURES, out / f"liberty_{view}.log", model=views / f"{options.design}_{view}.lib",
-            wrapper=wrapper, figures=model_file)
-        block_figures[corner] = read_figures(block_file)
-        model_figures[view] = read_figures(model_file)
-        rows = compare_timing(block_figures[corner], model_figures[view], options.tolerance)
+        rows = check_netlist(level, views / f"{level}.v", modules, database, Path(signoff))
         print()
-        print(f"{options.design}_{view}.lib against the flat block at {corner} (ns, within {options.tolerance})")
-        show(rows, ("bus", "figure", "bits", "block", "Liberty", "difference", "worst bit", "verdict"), (16, 15, 5, 8, 8, 10, 20, 7))
-        failed += [f"timing {corner} {row[0]} {row[1]}" for row in rows if row[7] == "FAIL"]
+        print(f"{level}.v against the LVS of {signoff}")
+        show(rows, ("item", "hand-off", "sign-off", "verdict"), (34, 40, 60, 7))
+        failed += [f"netlists {level} {row[0].strip()}" for row in rows if row[3] == "FAIL"]
 
-    # bad inputs, each of which must fail
-    print()
-    seen = []
-    bad_lef = out / "bad.lef"
-    text = lef_path.read_text()
-    bad_text = re.sub(r"(SIZE\s+)(\S+)", lambda match: f"{match[1]}{float(match[2]) + 1.0:.3f}", text, count=1)
-    bad_text = re.sub(r"(PIN afe_comp\[0\].*?RECT\s+)(\S+)", lambda match: f"{match[1]}{float(match[2]) + 0.5:.3f}", bad_text, count=1, flags=re.S)
-    bad_lef.write_text(bad_text)
-    rows = compare_layout(lef_facts(bad_lef, options.design), gds, db)
-    for item in ("outline (um)", "signal pins whose shapes differ"):
-        state = next(row[4] for row in rows if row[0] == item)
-        seen.append(state == "FAIL")
-        print(f"{'seen' if state == 'FAIL' else 'NOT SEEN'}: {item} fails on a LEF 1 um wider with afe_comp[0] moved 0.5 um")
-    if "ss_100C_1v60" in block_figures and "fast" in model_figures:
-        rows = compare_timing(block_figures["ss_100C_1v60"], model_figures["fast"], options.tolerance)
-        state = "FAIL" if any(row[7] == "FAIL" for row in rows) else "PASS"
-        seen.append(state == "FAIL")
-        print(f"{'seen' if state == 'FAIL' else 'NOT SEEN'}: timing fails on the fast Liberty against the slow block")
-    else:
-        seen.append(False)
-        print("NOT SEEN: timing was not compared at ss and ff")
-    if not all(seen):
-        failed.append("selftest")
+    # scan chains traced through the netlists
+    if "chains" in options.checks:
+        library = liberty_pins(f"{options.kit_lib}/sky130_fd_sc_hd__tt_025C_1v80.lib")
+        rows = check_chains(views / f"{options.design}_scan_chains.txt", Design(modules, options.design, library))
+        print()
+        print(f"{options.design}_scan_chains.txt against the netlists")
+        show(rows, ("chain", "ports", "length", "flops", "latches", "first break", "verdict"), (6, 26, 7, 7, 8, 60, 7))
+        failed += [f"chains {row[0]}" for row in rows if row[6] == "FAIL"]
 
+    # timing: Liberty against the block, each mode at each corner
+    if "liberty" in options.checks:
+        ports = netlist_ports(views / f"{options.design}.v", options.design)
+        wrapper = out / "handoff_model.v"
+        write_wrapper(ports, options.design, wrapper)
+        for mode in options.modes:
+            for corner in options.corners:
+                view = views_of[corner]
+                libs = [f"{options.kit_lib}/sky130_fd_sc_hd__{corner}.lib", *options.macro_libs]
+                block_file = Path(options.block_figures or out) / f"block_{mode}_{corner}.tsv"
+                if not options.block_figures:
+                    run("sta", BLOCK_SESSION + PORT_FIGURES, out / f"block_{mode}_{corner}.log", threads=options.threads,
+                        libs=" ".join(libs), views=views, view=view, design=options.design, mode=mode,
+                        period=MODES[mode], figures=block_file)
+                model_file = out / f"liberty_{mode}_{view}.tsv"
+                model = views / f"{options.design}_{mode}_{view}.lib"
+                run("sta", MODEL_SESSION + PORT_FIGURES, out / f"liberty_{mode}_{view}.log", model=model,
+                    wrapper=wrapper, mode=mode, period=MODES[mode], figures=model_file)
+                rows = compare_timing(read_figures(block_file), read_figures(model_file), options.tolerance)
+                print()
+                print(f"{model.name} against the flat block in {mode} at {corner} (ns, within {options.tolerance})")
+                show(rows, ("bus", "figure", "bits", "block", "Liberty", "difference", "worst bit", "verdict"), (16, 15, 5, 8, 8, 10, 20, 7))
+                failed += [f"liberty {mode} {corner} {row[0]} {row[1]}" for row in rows if row[7] == "FAIL"]
+
+    # SDC: a plain session on the hand-off folder against flat timing
+    if "sdc" in options.checks:
+        rows = []
+        for mode in options.modes:
+            sdc = views / f"{mode}.sdc"
+            outside = self_contained(sdc)
+            rows.append((mode, "-", "reads no other file", f"{len(outside)} lines", "-", "-", outside[0][:40] if outside else "-",
+                         "FAIL" if outside else "PASS"))
+            for corner in options.corners:
+                flat = flat_worst(options.flat, mode, corner)
+                log = out / f"sdc_{mode}_{corner}.log"
+                libs = [f"{options.kit_lib}/sky130_fd_sc_hd__{corner}.lib", *kit_srams]
+                try:
+                    text = run("sta", BLOCK_SESSION + SDC_SESSION, log, threads=options.threads, libs=" ".join(libs),
+                               views=views, view=views_of[corner], design=options.design, sdc=sdc)
+                except RuntimeError as error:
+                    text = ""
+                    print(error)
+                plain = {}
+                for line in text.splitlines():
+                    fields = line.split("\t")
+                    if fields[0] == "WORST":
+                        plain[fields[1]] = (float(fields[2]), fields[3], fields[4])
+                unread = [line for line in Path(log).read_text().splitlines() if re.match(r"(Error|Warning)", line)]
+                annotated = re.search(r"Found (\d+) unannotated drivers", text)
+                for side, label in (("max", "setup"), ("min", "hold")):
+                    here = plain.get(side, (None, "", ""))
+                    difference = None if here[0] is None else here[0] - flat[side][0]
+                    good = difference is not None and abs(difference) <= options.sdc_tolerance and not unread
+                    rows.append((mode, corner, label, flat[side][0], here[0], difference, here[2] or "none", "PASS" if good else "FAIL"))
+                if unread:
+                    rows.append((mode, corner, "warnings and errors", len(unread), "-", "-", unread[0][:60], "FAIL"))
+                if annotated is None:
+                    rows.append((mode, corner, "parasitics", "-", "-", "-", "no annotation report", "FAIL"))
+        print()
+        print(f"plain sta on the hand-off SDC against flat timing {options.flat} (ns, within {options.sdc_tolerance})")
+        show(rows, ("mode", "corner", "worst slack", "flat", "hand-off", "difference", "endpoint", "verdict"), (6, 13, 20, 8, 9, 11, 60, 7), digits=4)
+        failed += [f"sdc {' '.join(map(str, row[:3]))}" for row in rows if row[7] == "FAIL"]
+
+    for row in failed:
+        print(f"failed: {row}")
     print(f"HANDOFF {'FAIL' if failed else 'PASS'}" + (f": {len(failed)} rows fail, first {failed[0]}" if failed else ""))
     return 1 if failed else 0
 

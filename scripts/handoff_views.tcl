@@ -1,4 +1,5 @@
 set design $::env(VIEW_DESIGN)
+set mode $::env(VIEW_MODE)
 set corner $::env(VIEW_CORNER)
 set out $::env(VIEW_DIR)
 lassign [dict get {
@@ -7,23 +8,22 @@ lassign [dict get {
   fast {ff_n40C_1v95 min}
 } $corner] library rc
 
-# kit cells and macros of this corner, one corner a session
+# kit cells, macros and the partition's view of this mode and corner
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$library.lib
-foreach view [split [string trim $::env(VIEW_LIBS)]] {
-  if {[string match "*_$corner.lib" $view] || ![string match "*channel_group_*" $view]} {
-    read_liberty $view
-  }
-}
+foreach view [split [string trim $::env(VIEW_LIBS)]] { read_liberty $view }
 read_db $::env(VIEW_DB)
 
-# extracted parasitics; the rules hold no via resistance
-foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# extracted parasitics, once a corner; the rules hold no via resistance
+set spef $out/${design}_$corner.spef
+if {$mode eq "func"} {
+  foreach {layer ohms} {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
+  write_spef $spef
 }
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc.calibre
-write_spef $out/${design}_$corner.spef
-read_spef $out/${design}_$corner.spef
+read_spef $spef
 
 # the view leaves out the ports' driving cells, which the integrator's own
 # drivers replace
@@ -31,18 +31,8 @@ set ::block_views 1
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $out/${design}_${mode}_$corner.lib
 
-# abstract and netlist once, the netlist without the physical-only cells
-if {$corner eq "slow"} {
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $out/$design.lef
-  set physical {}
-  foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-      set signals 0
-      foreach term [$master getMTerms] { incr signals [expr {[$term getSigType] ni {POWER GROUND}}] }
-      if {!$signals} { lappend physical [$master getName] }
-    }
-  }
-  write_verilog -remove_cells $physical $out/$design.v
 }

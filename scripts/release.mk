@@ -1,14 +1,10 @@
 # the whole sign-off of both levels and the hand-off views of the top
 
 TOP_FINAL ?= $(TOP_ECO_RESULTS)/6_final.odb
-HANDOFF ?= build/handoff
-HANDOFF_PARTITION = $(HANDOFF)/$(PARTITION)_func
-HANDOFF_LIBS = $(foreach corner,slow typical fast,$(HANDOFF_PARTITION)/$(PARTITION)_$(corner).lib) \
-	$(foreach sram,$(SRAMS),$(MACRO_DIR)/$(sram).lib)
 SIGNOFF_ARGS ?=
 
 .PHONY: signoff signoff-levels signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO1_SIGNOFF) signoff-release \
-	signoff-simulations signoff-checks handoff
+	signoff-simulations signoff-checks handoff handoff-selftest
 
 # Every step runs even when one before it fails, so that one pass lists every
 # miss, and the target fails if any step did. The simulations need only the
@@ -42,34 +38,91 @@ signoff-simulations: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb
 	test $$partition -eq 0 -a $$top -eq 0
 
 # The flat checks run on both tops, so that the clock figures before and
-# after the ECO stand side by side.
+# after the ECO stand side by side. The hand-off is the ECO's top, and its
+# SDC check reads that top's flat timing.
 signoff-checks:
 	$(MAKE) -k flat-timing clock-report check-targets targets-selftest worst-paths worst-paths-selftest; base=$$?; \
 	$(MAKE) -k $(ECO1_CHECKS) flat-timing clock-report check-targets worst-paths; eco=$$?; \
-	test $$base -eq 0 -a $$eco -eq 0
+	$(MAKE) -k $(ECO1_CHECKS) TOP_FINAL=$(ECO1_RESULTS)/6_final.odb handoff handoff-selftest; handoff=$$?; \
+	test $$base -eq 0 -a $$eco -eq 0 -a $$handoff -eq 0
+
+# hand-off views of one routed top, by default release 1.0's
+HANDOFF ?= build/handoff
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)/$(FLAT_TOP_SIGNOFF)
+HANDOFF_FLAT ?= $(FLAT_RUN)
+HANDOFF_PARTITION_DB ?= $(ECO_RESULTS)/6_final.odb
+HANDOFF_PARTITION_SIGNOFF ?= $(SIGNOFF_DIR)/$(PARTITION)
+HANDOFF_CHAINS ?= $(call results,$(TOP))/scan_chains.txt
+HANDOFF_PARTITION_CHAINS ?= $(call results,$(PARTITION))/scan_chains.txt
+HANDOFF_THREADS ?= $(NUM_CORES)
+HANDOFF_SELFTEST ?= build/handoff_selftest
+HANDOFF_CORNERS = slow typical fast
+HANDOFF_SDC_CORNERS = ff_n40C_1v95 tt_025C_1v80 ss_100C_1v60
+
+# The block's Liberty of each mode takes the partitions through views of the
+# same mode. The functional views hold scan_mode at 0 and so drop the reset
+# bypass, and the shift views leave scan_en and scan_mode free.
+VIEW_SDC.func = constraints/$(1)/func.sdc
+VIEW_SDC.shift = scripts/shift_view_$(1).sdc
 
 # one corner a session, so that each view keeps its own corner's delays
-HANDOFF_THREADS ?= $(NUM_CORES)
-# The block's Liberty is functional, so the partitions enter it through
-# functional views, which hold scan_mode at 0 and drop the reset bypass.
-handoff: $(TOP_FINAL) views $(FLAT_VIEW_FILES)
-	mkdir -p $(HANDOFF_PARTITION)
-	set -e; for corner in slow typical fast; do \
-		VIEW_CORNER=$$corner VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(HANDOFF_PARTITION) \
-		VIEW_SDC=constraints/$(PARTITION)/func.sdc FLOW_HOME=$(FLOW_HOME) \
+define handoff_views
+	set -e; for corner in $(HANDOFF_CORNERS); do \
+		VIEW_CORNER=$$corner VIEW_DB=$(HANDOFF_PARTITION_DB) VIEW_DIR=$(HANDOFF)/$(PARTITION)_$(1) \
+		VIEW_SDC=$(call VIEW_SDC.$(1),$(PARTITION)) FLOW_HOME=$(FLOW_HOME) \
 		openroad -exit -no_init -threads $(HANDOFF_THREADS) flow/scripts/partition_views.tcl \
-		> $(HANDOFF_PARTITION)/$(PARTITION)_$$corner.log 2>&1 || { tail -20 $(HANDOFF_PARTITION)/$(PARTITION)_$$corner.log; exit 1; }; \
+		> $(HANDOFF)/$(PARTITION)_$(1)/$(PARTITION)_$$corner.log 2>&1 \
+		|| { tail -20 $(HANDOFF)/$(PARTITION)_$(1)/$(PARTITION)_$$corner.log; exit 1; }; \
+		VIEW_DESIGN=$(TOP) VIEW_MODE=$(1) VIEW_CORNER=$$corner VIEW_DB=$(TOP_FINAL) VIEW_DIR=$(HANDOFF) \
+		VIEW_SDC=$(call VIEW_SDC.$(1),$(TOP)) \
+		VIEW_LIBS="$(HANDOFF)/$(PARTITION)_$(1)/$(PARTITION)_$$corner.lib $(SRAM_LIBS)" \
+		openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_views.tcl \
+		> $(HANDOFF)/logs/views_$(1)_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/logs/views_$(1)_$$corner.log; exit 1; }; \
 	done
-	set -e; for corner in slow typical fast; do \
-		VIEW_DESIGN=$(TOP) VIEW_CORNER=$$corner VIEW_DB=$(TOP_FINAL) VIEW_DIR=$(HANDOFF) \
-		VIEW_SDC=constraints/$(TOP)/func.sdc VIEW_LIBS="$(HANDOFF_LIBS)" \
-		openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/handoff_views.tcl > $(HANDOFF)/views_$$corner.log 2>&1 \
-		|| { tail -20 $(HANDOFF)/views_$$corner.log; exit 1; }; \
+endef
+
+# SDC of each mode, from sessions of one corner each, as flat timing runs them
+define handoff_sdc
+	set -e; for corner in $(HANDOFF_SDC_CORNERS); do \
+		env HANDOFF_MODE=$(1) HANDOFF_CORNER=$$corner HANDOFF_DIR=$(HANDOFF) HANDOFF_KIT_LIB=$(FLAT_KIT_LIB) \
+		HANDOFF_MACRO_LIBS="$(FLAT_SRAM_LIBS)" HANDOFF_OFFSETS=$(HANDOFF)/reference/$(1)_$$corner.tsv \
+		$$(test $$corner = ss_100C_1v60 && echo HANDOFF_SDC=$(HANDOFF)/$(1).sdc HANDOFF_REFERENCE=$(HANDOFF)/reference/$(1).tsv) \
+		HANDOFF_ALL_OFFSETS="$(foreach corner,$(HANDOFF_SDC_CORNERS),$(HANDOFF)/reference/$(1)_$(corner).tsv)" \
+		sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit scripts/handoff_sdc.tcl \
+		> $(HANDOFF)/logs/sdc_$(1)_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/logs/sdc_$(1)_$$corner.log; exit 1; }; \
 	done
+endef
+
+HANDOFF_CHECK_ARGS = --design $(TOP) --partition $(PARTITION) \
+	--db $(TOP_FINAL) --partition-db $(HANDOFF_PARTITION_DB) \
+	--signoff $(HANDOFF_SIGNOFF) --partition-signoff $(HANDOFF_PARTITION_SIGNOFF) --flat $(HANDOFF_FLAT) \
+	--threads $(HANDOFF_THREADS) --kit-lib $(FLAT_KIT_LIB) --sram-lib $(SRAM_KIT)/lib --macro-libs $(FLAT_SRAM_LIBS)
+
+# The SDC sessions read the hand-off's netlists and parasitics, so they come
+# last. Flat timing of the same top must be in HANDOFF_FLAT already.
+handoff: $(TOP_FINAL) $(HANDOFF_PARTITION_DB) views
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/reference $(HANDOFF)/$(PARTITION)_func $(HANDOFF)/$(PARTITION)_shift
+	$(call handoff_views,func)
+	$(call handoff_views,shift)
+	set -e; for corner in $(HANDOFF_CORNERS); do \
+		mv $(HANDOFF)/$(PARTITION)_func/$(PARTITION)_$$corner.spef $(HANDOFF)/; \
+		rm $(HANDOFF)/$(PARTITION)_shift/$(PARTITION)_$$corner.spef; \
+	done
+	VIEW_DB=$(TOP_FINAL) VIEW_NETLIST=$(HANDOFF)/$(TOP).v openroad -exit -no_init -threads $(HANDOFF_THREADS) \
+		scripts/handoff_netlist.tcl > $(HANDOFF)/logs/netlist_$(TOP).log 2>&1
+	VIEW_DB=$(HANDOFF_PARTITION_DB) VIEW_NETLIST=$(HANDOFF)/$(PARTITION).v openroad -exit -no_init -threads $(HANDOFF_THREADS) \
+		scripts/handoff_netlist.tcl > $(HANDOFF)/logs/netlist_$(PARTITION).log 2>&1
 	cp $(dir $(TOP_FINAL))6_final.gds $(HANDOFF)/$(TOP).gds
-	cp constraints/$(TOP)/func.sdc constraints/$(TOP)/shift.sdc constraints/$(TOP)/ports.sdc $(HANDOFF)/
+	$(PYTHON_EXE) scripts/handoff_chains.py --top $(HANDOFF_CHAINS) --partition $(HANDOFF_PARTITION_CHAINS) \
+		--out $(HANDOFF)/$(TOP)_scan_chains.txt
+	$(call handoff_sdc,func)
+	$(call handoff_sdc,shift)
 	ls -l $(HANDOFF)
-	$(PYTHON_EXE) scripts/check_handoff.py --views $(HANDOFF) --design $(TOP) --db $(TOP_FINAL) --out $(HANDOFF)/check \
-		--threads $(HANDOFF_THREADS) --kit-lib $(FLAT_KIT_LIB) --macro-libs $(FLAT_SRAM_LIBS) \
-		--netlists $(call flat_netlist,$(PARTITION)) $(call flat_netlist,$(TOP)) \
-		$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,--spef $(corner) $(call flat_spef,$(TOP),$(corner)) $(call flat_spef,$(PARTITION),$(corner)))
+	$(PYTHON_EXE) scripts/check_handoff.py $(HANDOFF_CHECK_ARGS) --views $(HANDOFF) --out $(HANDOFF)/check
+
+# Each check of the hand-off on a bad copy of its input, planted under
+# HANDOFF_SELFTEST. The target fails unless every check fails.
+handoff-selftest:
+	$(PYTHON_EXE) scripts/handoff_selftest.py --selftest $(HANDOFF_SELFTEST) $(HANDOFF_CHECK_ARGS) --views $(HANDOFF) \
+		--out $(HANDOFF_SELFTEST)/check
