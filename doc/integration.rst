@@ -300,11 +300,109 @@ The two levels add to 0.53% of the supply.
 Views
 =====
 
-``make handoff`` writes the views of the routed block to ``build/handoff/``. Each Liberty view is written in an
-OpenROAD session of its own corner, from parasitics extracted with the PDK's rules for that corner, so that the
-fast view keeps the fast clock-to-output. The partition enters these sessions through functional views of its own,
-written with the partition's ``func.sdc`` and so with ``scan_mode`` held at 0. The timing views leave out the ports'
-driving cells, because ``write_timing_model`` would count them into every arc.
+``make handoff`` writes the views of one routed top to a hand-off folder and then checks them. The folder is
+emptied first, so that it never holds a view of another database. The inputs are make variables, and their
+defaults give the hand-off of release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variable
+     - Default
+     - Contents
+   * - ``TOP_FINAL``
+     - ``build/lemhi_roc/results/sky130hd/lemhi_roc/eco/6_final.odb``
+     - Routed database of the top
+   * - ``HANDOFF``
+     - ``build/handoff``
+     - Hand-off folder
+   * - ``HANDOFF_SIGNOFF``
+     - ``build/signoff/lemhi_roc``
+     - Sign-off folder of that top
+   * - ``HANDOFF_FLAT``
+     - ``build/flat/6_final_signoff-signoff_propagated``
+     - Flat-timing run of that top
+   * - ``HANDOFF_PARTITION_DB``, ``HANDOFF_PARTITION_SIGNOFF``
+     - The partition's ECO database and ``build/signoff/channel_group``
+     - The partition and its sign-off
+   * - ``HANDOFF_CHAINS``, ``HANDOFF_PARTITION_CHAINS``
+     - ``scan_chains.txt`` of each level's ``base`` results
+     - Chain files that the flow wrote
+
+Another top is handed off with one call, for example
+``make handoff TOP_FINAL=build/lemhi_roc/results/sky130hd/lemhi_roc/eco1/6_final.odb HANDOFF=build/handoff_eco1
+HANDOFF_SIGNOFF=build/signoff/lemhi_roc_eco1 HANDOFF_FLAT=<its flat-timing run>``. The flat-timing run must exist
+beforehand, because ``make handoff`` only reads it. ``HANDOFF_THREADS`` sets the threads of every session.
+
+Liberty
+-------
+
+Each Liberty view is written by ``write_timing_model`` in an OpenROAD session of its own mode and corner, from
+parasitics extracted with the PDK's rules for that corner, so that the fast view keeps the fast clock-to-output.
+The partitions enter each session through views of the partition in the same mode. The timing views leave out
+the ports' driving cells, because ``write_timing_model`` would count them into every arc.
+
+The functional views hold ``scan_en`` and ``scan_mode`` at 0 with a 12.5 ns clock. The shift views are timed with
+the 50 ns clock and the port budgets of ``shift.sdc``, but leave ``scan_en`` and ``scan_mode`` free, so that they
+carry the arcs of ``scan_in``, ``scan_out``, ``scan_en`` and ``scan_mode``. ``scan_en`` changes between shift and
+capture, and ``scan_mode`` when a test starts. Because neither pin is held, the shift views also contain the
+functional paths at the shift period and the direct reset path through the bypass.
+
+SDC
+---
+
+``func.sdc`` and ``shift.sdc`` are self-contained. They are written by ``write_sdc`` from the repository's
+constraints of the mode, with every budget that those constraints count from ``at_mean_arrival`` written out with
+its reference pin. Each file names one pin for every corner. It is the register clock pin whose largest distance
+from the mean clock arrival over the three corners is smallest, which is the pin that ``at_mean_arrival`` takes
+in a session of all three corners. A flat-timing session takes the pin nearest the mean at its own corner. The
+hand-off pin of both modes lies within 0.63 ps of that pin at every corner:
+
+.. list-table:: Reference pin of the mean arrival, release 1.0 (commit c97a221)
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival (ns)
+     - Pin of a one-corner session, from the mean (ps)
+     - Hand-off pin, from the mean (ps)
+   * - ss_100C_1v60
+     - 4.5131
+     - -0.01
+     - +0.02
+   * - tt_025C_1v80
+     - 2.5276
+     - 0.00
+     - -0.63
+   * - ff_n40C_1v95
+     - 1.6745
+     - 0.00
+     - +0.59
+
+The hand-off pin is
+``u_group3/g_channel[15].u_channel.u_hit_buffer.g_entry[2].entry[38]$_DFF_P_/CLK``, and the header of each SDC
+names it with its distance at each corner. ``reference/`` holds the distance of every register clock pin.
+
+The top's constraints bound ``afe_disc`` to the partition pins, which are hierarchical in the joined netlists and
+end no path there. The hand-off SDC takes instead the bound that flat timing joins from both levels, 4.0 ns from
+``afe_disc`` to the first synchronizer stage. Flat timing also checks recovery, removal and clock gating, which
+are settings of the timer and not of the SDC (in OpenSTA ``sta::set_recovery_removal_checks_enabled 1`` and
+``sta::set_gated_clk_checks_enabled 1``). An integrator's timer must check them too to see the same worst paths.
+
+Netlists, parasitics and chains
+-------------------------------
+
+Both netlists are written from the routed databases without physical-only cells, as the sign-off writes its own.
+``lemhi_roc.v`` holds ``channel_group`` as a module of ``channel_group.v``, which is read with it. The partition's
+parasitics are read once under each of ``u_group0`` to ``u_group3``, after the top's.
+
+``lemhi_roc_scan_chains.txt`` joins the chain files of both levels as the flow wrote them. Each chain starts with a
+line ``chain N scan_in[N] scan_out[N] LENGTH`` and lists its cells one a line in shift order: the flops of the
+partition's chain under their instance (``u_group0/...``), the lockup latch ``scan_lockup_N``, then the top's flops.
+The length counts flops, because the latch adds no shift cycle. Cell names are those of the database, in which a
+bracket that belongs to a flattened name is escaped (``g_channel\[0\]``).
+
+Files
+-----
 
 .. list-table:: Hand-off files of release 1.0 (commit c97a221)
    :header-rows: 1
@@ -318,97 +416,169 @@ driving cells, because ``write_timing_model`` would count them into every arc.
    * - ``lemhi_roc.lef``
      - 196,902
      - Abstract: outline, pins, obstructions on met1 to met5
-   * - ``lemhi_roc_slow.lib``
-     - 1,139,844
+   * - ``lemhi_roc_func_slow.lib``
+     - 1,139,849
      - Timing model at ss_100C_1v60, functional mode
-   * - ``lemhi_roc_typical.lib``
-     - 1,139,809
+   * - ``lemhi_roc_func_typical.lib``
+     - 1,139,814
      - Timing model at tt_025C_1v80, functional mode
-   * - ``lemhi_roc_fast.lib``
-     - 1,139,807
+   * - ``lemhi_roc_func_fast.lib``
+     - 1,139,812
      - Timing model at ff_n40C_1v95, functional mode
+   * - ``lemhi_roc_shift_slow.lib``
+     - 1,140,791
+     - Timing model at ss_100C_1v60, scan shift
+   * - ``lemhi_roc_shift_typical.lib``
+     - 1,140,756
+     - Timing model at tt_025C_1v80, scan shift
+   * - ``lemhi_roc_shift_fast.lib``
+     - 1,140,754
+     - Timing model at ff_n40C_1v95, scan shift
    * - ``lemhi_roc.v``
      - 3,012,510
-     - Final netlist without physical-only cells, with ``channel_group`` as a black box and the SRAMs as kit macros
-   * - ``lemhi_roc_slow.spef``
-     - 27,875,481
-     - Parasitics of the top level at ss_100C_1v60
-   * - ``lemhi_roc_typical.spef``
-     - 27,557,897
-     - Parasitics of the top level at tt_025C_1v80
-   * - ``lemhi_roc_fast.spef``
-     - 27,278,008
-     - Parasitics of the top level at ff_n40C_1v95
+     - Final netlist of the top, with ``channel_group`` and the SRAMs as instances
+   * - ``channel_group.v``
+     - 4,302,107
+     - Final netlist of the partition
+   * - ``lemhi_roc_slow.spef``, ``lemhi_roc_typical.spef``, ``lemhi_roc_fast.spef``
+     - 27,875,481, 27,557,897 and 27,278,008
+     - Parasitics of the top at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
+   * - ``channel_group_slow.spef``, ``channel_group_typical.spef``, ``channel_group_fast.spef``
+     - 26,012,062, 25,842,900 and 25,732,061
+     - Parasitics of the partition at the same corners
    * - ``func.sdc``
-     - 279
+     - 434,456
      - Constraints of functional operation
    * - ``shift.sdc``
-     - 291
+     - 544,045
      - Constraints of scan shift
-   * - ``ports.sdc``
-     - 3,490
-     - Port budgets, loads and derates of both modes
-   * - ``views_slow.log``, ``views_typical.log``, ``views_fast.log``
-     - 1,175 each
-     - OpenROAD logs of the three view sessions
-   * - ``channel_group_func/``
-     - 78,770,697 in ten files
-     - Functional views of the partition at the three corners (Liberty, SPEF and logs) and its abstract LEF
+   * - ``lemhi_roc_scan_chains.txt``
+     - 1,964,370
+     - The eight scan chains
+   * - ``channel_group_func/``, ``channel_group_shift/``
+     - 1,183,674 and 1,186,497 in seven files each
+     - Views of the partition in each mode that the Liberty sessions read, with their logs
+   * - ``reference/``
+     - 16,288,194 in eight files
+     - Distance of every register clock pin from the mean, and the choice of the reference pin
+   * - ``logs/``
+     - 45,995 in 14 files
+     - Logs of the view, netlist and SDC sessions
 
-Both ``func.sdc`` and ``shift.sdc`` source ``ports.sdc`` by its path in the repository, and ``ports.sdc`` sources
-the sign-off command's ``sdc.tcl`` for ``at_mean_arrival``, so an integrator either keeps that layout or replaces
-the port budgets with its own.
+Checks
+------
 
-After writing the views, ``make handoff`` checks them. The LEF, the GDS and the placed database agree on the
-outline (0, 0 to 3,093.04, 1,661.10 um), on the supply pins and on all 1,197 signal pins, none of whose shapes
-differ. The LEF and the database also agree on the pins of each edge and their order along it (1,152 north,
-45 south, none east or west).
+After writing the views, ``make handoff`` checks them, and each row below must pass:
 
-Each Liberty view is then compared with the flat timing of both levels at its corner. Both sides are timed alike,
-with input and output delays of 0 ns on ``clk``, no derates and no uncertainty, and every port's clock-to-output and
-setup figure must agree within 0.25 ns. The table below gives the largest difference of any bit. A positive
-difference means the Liberty is pessimistic.
+.. list-table::
+   :header-rows: 1
 
-.. list-table:: Liberty against the flat block, release 1.0 (commit c97a221) (ns)
+   * - Check
+     - Compares
+     - Passes when
+   * - Layout
+     - LEF, GDS and the placed database
+     - Outline, supply pins, the name, layer and shape of every signal pin and the order along each edge agree
+   * - Netlists
+     - Each level's netlist and the database dump that its sign-off's LVS compared the layout with
+       (``decks/database.tsv`` of the sign-off folder)
+     - The sign-off's LVS passed, its exported database is the one handed off (path and SHA-256 from its
+       ``report.json``), and instances, masters, ports and the pins on every net agree
+   * - Chains
+     - The chain file and both netlists
+     - Each cell's scan input (``SCD``, ``D`` of the latch) is driven, through buffers and across the partition's
+       edge, by the cell before it or by the chain's ``scan_in``, ``scan_out`` by the last cell, the length is the
+       count of flops, and every scan flop is in a chain
+   * - Liberty
+     - Each view and the joined netlists with the hand-off parasitics, in its mode and at its corner
+     - Every port's clock-to-output and setup figure agrees within 0.25 ns
+   * - SDC
+     - An OpenSTA session that reads the hand-off folder, the PDK's standard-cell Liberty of the corner and the
+       kit's SRAM Liberty, and flat timing of the same mode and corner
+     - The SDC sources no file and calls no helper, the session warns of nothing, and its worst setup and hold
+       slack are within 10 ps of flat timing's
+
+The Liberty check times both sides alike, with input and output delays of 0 ns on ``clk``, no derates and no
+uncertainty. The largest difference of any bit is +0.087 ns on ``relay_rx_hold[3]`` at ss in both modes, and a
+positive difference means the Liberty is pessimistic. The shift views agree on the test pins as follows:
+
+.. list-table:: Shift Liberty against the flat block, release 1.0 (commit c97a221) (ns)
    :header-rows: 1
 
    * - Ports and figure
      - ss_100C_1v60
      - tt_025C_1v80
      - ff_n40C_1v95
-   * - ``afe_dac``, ``afe_sample``, ``afe_reset``, ``afe_trim`` clock-to-output
-     - +0.060
-     - +0.048
-     - +0.034
-   * - ``relay_tx``, ``relay_rx_hold`` clock-to-output
-     - +0.087
-     - +0.080
-     - +0.059
-   * - ``scan_out`` clock-to-output
-     - +0.053
-     - +0.033
-     - +0.025
-   * - ``afe_comp`` setup
-     - +0.010
-     - +0.005
-     - +0.002
-   * - ``relay_rx``, ``relay_tx_hold``, ``chip_id`` setup
-     - 0.000
-     - 0.000
-     - 0.000
+   * - ``scan_en`` setup
+     - -0.044
+     - -0.020
+     - -0.008
+   * - ``scan_mode`` setup
+     - -0.005
+     - -0.001
+     - +0.001
    * - ``scan_in`` setup
      - -0.011
      - +0.003
      - -0.002
+   * - ``scan_out`` clock-to-output
+     - +0.053
+     - +0.033
+     - +0.025
    * - ``rst_n`` setup
      - -0.005
      - -0.001
      - +0.001
 
-The largest difference is +0.087 ns on ``relay_rx_hold[3]`` at ss. Because the partition's views are functional,
-``rst_n`` reaches the partition flops only through their synchronizers, and its setup figure agrees with the flat
-block. The check also confirmed that it fails on a LEF 1 um wider with ``afe_comp[0]`` moved 0.5 um and on the fast
-Liberty compared with the slow block, and it ended with ``HANDOFF PASS``.
+The SDC check gave the following worst slack, against flat timing's table, which has four decimals:
+
+.. list-table:: Worst slack of the hand-off SDC against flat timing, release 1.0 (commit c97a221) (ns)
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup, flat
+     - Setup, hand-off
+     - Hold, flat
+     - Hold, hand-off
+   * - ``func`` ss_100C_1v60
+     - 0.1171
+     - 0.1171
+     - 0.4274
+     - 0.4274
+   * - ``func`` tt_025C_1v80
+     - 3.0234
+     - 3.0228
+     - 0.1417
+     - 0.1417
+   * - ``func`` ff_n40C_1v95
+     - 3.6385
+     - 3.6385
+     - 0.0355
+     - 0.0349
+   * - ``shift`` ss_100C_1v60
+     - 2.8065
+     - 2.8065
+     - 0.4274
+     - 0.4274
+   * - ``shift`` tt_025C_1v80
+     - 3.4069
+     - 3.4069
+     - 0.1417
+     - 0.1417
+   * - ``shift`` ff_n40C_1v95
+     - 3.6385
+     - 3.6385
+     - 0.0355
+     - 0.0349
+
+The two differences of 0.6 ps are the distance of the hand-off pin from the pin of the one-corner session, on the
+relay outputs that count from it (``relay_rx_hold[3]`` at tt, ``relay_tx[0]`` at ff).
+
+``make handoff-selftest`` plants a bad copy of each input under ``build/handoff_selftest`` and fails unless every
+check fails on it: a LEF 1 um wider with ``afe_comp[0]`` moved 0.5 um, the fast functional Liberty in place of the
+slow one and the functional Liberty in place of the shift one, a ``func.sdc`` that counts from the latest top
+register and the ``shift.sdc`` of the repository, a netlist whose ``scan_lockup_0`` takes the bit of chain 1, and a
+chain file with two cells of chain 3 swapped and chain 5 one flop longer.
 
 
 Estimates
