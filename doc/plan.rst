@@ -770,14 +770,20 @@ clock tree, the placement, the pins, their order and the outline. The removed
 cells are listed there by name. Its goals bound the cells added, removed and
 moved and the nets routed again.
 
-The top's bench cannot take HIT_WRITES to its wrap in its time budget, because
-the FIFO drains at one packet a frame once full and the wrap needs about 4.3
-million cycles. A unit bench of ``config_unit`` (``tb/counter_tb.sv`` in the
-patch, ``make eco1-counter-test``) takes every counter to 0xFFFF and past it,
-and ``make eco1-counter-selftest`` shows it failing on a saturating HIT_WRITES
-and a wrapping RELAY_DROP. The ECO's sign-off plants a saturating HIT_WRITES in
-the copy as a fault and requires the unit bench to fail on it.
-
+The wrap needs about 4.3 million cycles, because the FIFO drains at one
+packet a frame once it is full, and the sign-off bench runs in 40 seconds. The
+wrap therefore has a run of its own, ``+test=hit_writes_wrap`` of the top
+bench, built as the sign-off bench is built (``make eco1-wrap-test``, about six
+minutes). It sends frames with a parity error into port 3 from the start,
+keeps the FIFO full, reads HIT_WRITES 40 writes before and after the wrap, and
+reads RX_ERR of port 3 at 0xFFFF twice. ``make eco1-wrap-selftest`` runs it on
+release 1.0's ``config_unit`` and requires it to fail on HIT_WRITES. A unit
+bench of ``config_unit`` (``tb/counter_tb.sv``, ``make eco1-counter-test``)
+takes every counter to 0xFFFF and past it in a fraction of a second, and
+``make eco1-counter-selftest`` shows it failing on a saturating HIT_WRITES and
+on a wrapping RELAY_DROP. The ECO's sign-off plants a saturating HIT_WRITES in
+the copy as a fault twice and requires the unit bench and the wrap run to fail
+on it.
 
 Hold closure
 ============

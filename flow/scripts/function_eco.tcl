@@ -109,20 +109,30 @@ detailed_placement
 
 # timing of the change, on placement estimates
 # The copied gates have the synthesized netlist's sizes and no buffers, so
-# they are repaired where this shows a miss. Every cell and net of the base
-# is held, so that only the new logic changes.
+# they are repaired where this shows a miss. Every cell of the base is held,
+# and every net but those that the new cells touch, which are routed again
+# anyway, so that only the new logic and its nets change. The setup margin
+# covers the wire that the estimate misses.
 set ::clock_tree_built 1
 read_sdc $::env(LEMHI_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use {sky130_fd_sc_hd__probe_* sky130_fd_sc_hd__lpflow_*}
-set eco_net_names [lmap net $eco_nets { $net getName }]
+set eco_net_names {}
+foreach inst $eco_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set eco_net_names [$net getName] 1
+    }
+  }
+}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
 foreach net [$block getNets] {
-  if {[$net getName] ni $eco_net_names} {
+  if {![dict exists $eco_net_names [$net getName]]} {
     $net setDoNotTouch 1
   }
 }
@@ -136,7 +146,7 @@ puts [format "eco: before repair, setup %.3f ns, hold %.3f ns, %d slew and %d lo
 # the top flow's margins, since routing adds slew that the estimate misses
 if {$setup_slack < 0 || $hold_slack < 0 || $slew_misses || $load_misses} {
   repair_design -slew_margin 40 -cap_margin 20
-  repair_timing -setup_margin 0.1 -hold_margin 0.05
+  repair_timing -setup_margin 0.5 -hold_margin 0.05
   detailed_placement
   puts [format "eco: after repair, setup %.3f ns, hold %.3f ns, %d slew and %d load misses" \
     [worst_slack -max] [worst_slack -min] [sta::max_slew_violation_count] \
