@@ -31,21 +31,24 @@ except = [
 ]
 reason = "HIT_WRITES wraps from release 1.1 on. The gates listed under except fed only the saturating count's flop inputs and are removed; every other cell of release 1.0 stays in place"
 
+# The new HIT_WRITES logic is its copied cone, about 90 cells with its
+# repairs, in place of about 70 gates of the old one. Routing it again also
+# rips up some neighbouring nets.
 [[goal]]
 figure = "cells_moved"
 max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 120
+max = 100
 
 [[goal]]
 figure = "cells_removed"
-max = 120
+max = 80
 
 [[goal]]
 figure = "nets_rerouted"
-max = 250
+max = 400
 
 # The top's bench cannot reach the wrap within its time, so the unit bench of
 # the counters catches a HIT_WRITES that saturates again.
