@@ -435,18 +435,33 @@ def signoff_facts(folder, level):
     dump = (folder / "decks" / "database.tcl").read_text()
     here = re.search(r'set ::so::here "(.*)"', export)[1]
     # The sign-off may have run in another checkout: paths are taken from
-    # the project's root, which lies above the sign-off folder.
+    # the project's root, which lies above the sign-off folder. Where build/
+    # is a link, the sign-off ran in the folder that the link names.
     suffix = f"/{folder.as_posix()}/layout"
-    if not here.endswith(suffix):
+    inner = "/" + folder.as_posix().split("/", 1)[1] + "/layout"
+    if here.endswith(suffix):
+        root = here[: -len(suffix)]
+        build = root + "/" + folder.parts[0]
+    elif folder.parts[0] == "build" and here.endswith(inner):
+        root = None
+        build = here[: -len(inner)]
+    else:
         raise RuntimeError(f"{folder}/layout/export.tcl ran in {here}, not in a folder {folder}/layout")
-    root = here[: -len(suffix)]
+
+    def shown(path):
+        if root and path.startswith(root + "/"):
+            return os.path.relpath(path, root)
+        real = os.path.realpath(path)
+        if real.startswith(build + "/"):
+            return "build/" + os.path.relpath(real, build)
+        return path
+
     exported = re.search(r'set ::so::odb "(.*)"', export)[1]
     dumped = re.search(r'set ::so::odb "(.*)"', dump)[1]
     lvs = report["checks"].get("lvs", {})
     compared = [item["text"] for item in lvs.get("items", []) if item["name"] == f"top/{level}"]
     return {"lvs": lvs.get("status"), "compared": compared[0] if compared else "", "inputs": report.get("inputs", {}),
-            "database": os.path.relpath(exported, root) if exported.startswith(root + "/") else exported,
-            "dumped": os.path.relpath(dumped, root) if dumped.startswith(root + "/") else dumped}
+            "database": shown(exported), "dumped": shown(dumped)}
 
 
 def check_netlist(level, netlist, modules, database, signoff):
