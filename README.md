@@ -9,24 +9,14 @@ configuration. It is built in sky130hd at 80 MHz as two levels: four copies of t
 
 <img src="runs/lemhi_roc_routed.png" width="600" alt="lemhi_roc routed, partitions along the north edge, SRAMs along the south">
 
-The picture is the routed top of release 1.0, which release 1.1 keeps but for 87 cells. runs/ also holds the placed
-top and both pictures of the partition.
+The picture is the routed top of release 1.0. runs/ also holds the placed top and both pictures of the partition.
 
-**Release 1.1, commit RELEASE_COMMIT: SIGNOFF PASS for `channel_group`, `lemhi_roc` and `lemhi_roc_eco1`.** Release
-1.1 makes HIT_WRITES count modulo 2^16, so that the FIFO's write rate can be read at any time, by an ECO on the
-routed top of release 1.0 (runs/eco1.rst). The RTL, model and bench changes are one patch, eco/hit_writes_wrap.patch,
-which make applies to a copy of the sources. The ECO copied the new logic into free sites beside it: 87 cells added,
-70 removed, none of release 1.0's cells moved, the clock tree, pins and outline unchanged. One `make signoff` in a
-clean clone with an empty build/ folder rebuilt release 1.0, applied the ECO and gave SIGNOFF PASS for
-`channel_group` (27 checks), `lemhi_roc` (29 checks) and the ECO's configuration `lemhi_roc_eco1` (32 checks), and
-`signoff run --release` passed on the ECO's configuration. The project's own checks passed on the ECO's top: scan
-shift through all eight chains, the four-state reset simulations, the counter unit bench and the top bench's run
-across the wrap, flat timing in both modes at ss, tt and ff, the clock report, the target checks, and `make handoff`
-with its checks. signoff/pending is empty. The run took RUN_MINUTES minutes; its record is runs/release-1.1.rst.
-
-Release 1.0 (commit c97a221, runs/release.rst) is the same design with a saturating HIT_WRITES. Its RTL, constraints
-and flow scripts are unchanged, so `make` still rebuilds it and `signoff/lemhi_roc.toml` still signs it off; the
-release 1.1 run rebuilt it bit for bit (netlists and DEF of both levels).
+**Release 1.0, commit c97a221: SIGNOFF PASS at both levels.** One `make signoff` in a clean clone with an empty
+build/ folder rebuilt both levels from RTL to GDS and gave SIGNOFF PASS for `channel_group` (27 checks) and for
+`lemhi_roc` (29 checks), and `signoff run --release` passed the release bars on that build. The project's own checks
+passed on the same build: scan shift through all eight chains, the four-state reset simulations, flat timing in
+both modes at ss, tt and ff, the clock report and the target checks. signoff/pending is empty. The run took 134
+minutes; its record is runs/release.rst.
 
 ## Targets and results
 
