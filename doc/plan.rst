@@ -720,12 +720,15 @@ therefore ends the chain. The flat timing sessions are stamped on the content
 of their scripts and SDC in the same way. The ORFS steps of one stage always
 run in order, also under ``make -j``.
 
-``make handoff`` writes the block's views from the top's ECO database. The
-block's Liberty is functional, so the partitions enter it through functional
-views of their own, written with the partition's ``func`` SDC one corner a
-session. The flow's partition views leave ``scan_mode`` free so that they
-serve both modes, and through them the scan-mode reset bypass would lengthen
-the block's ``rst_n`` timing.
+``make handoff`` writes the block's views from a routed top, in release 1.1
+the database of ECO 1. The block has a Liberty view for each mode and corner,
+and the partitions enter each through views of their own in the same mode,
+written one corner a session. The flow's partition views leave ``scan_mode``
+free so that they serve both modes, and through them the scan-mode reset
+bypass would lengthen the block's functional ``rst_n`` timing. The hand-off
+also holds both levels' netlists and parasitics, a self-contained SDC for each
+mode and the chain file. The integration notes, section Views, list the files
+and their checks.
 
 
 Functional ECO

@@ -251,3 +251,36 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 211,146
      - `release <release.rst>`_
+   * - ECO 1, first
+     - 5c13155
+     - lemhi_roc_eco1
+     - ECO on release 1.0, part sign-off (stopped after the timing checks)
+     - -1.638
+     - -3.59
+     - not read
+     - 0
+     - not read
+     - not read
+     - `eco1 <eco1.rst>`_
+   * - ECO 1, second
+     - 483d0e8
+     - lemhi_roc_eco1
+     - ECO on release 1.0, sign-off FAIL (electrical, goals)
+     - +0.003
+     - 0.00
+     - +0.013
+     - 0
+     - 0
+     - 211,210
+     - `eco1 <eco1.rst>`_
+   * - ECO 1, third
+     - dec0e1e
+     - lemhi_roc_eco1
+     - ECO on release 1.0, sign-off PASS
+     - +0.270
+     - 0.00
+     - +0.013
+     - 0
+     - 0
+     - 211,314
+     - `eco1 <eco1.rst>`_
