@@ -56,11 +56,13 @@ the sign-off's extracted parasitics. SRAM paths rest on the kit's typical-only L
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition through global placement with its constraint and floorplan checks, the top through floorplan, `signoff run --early` at both levels, and checks that the floorplan check fails on broken settings and the bench's FIFO rate on a slowed collector |
-| `make signoff` | rebuilds both levels from RTL to GDS with the ECOs, runs `signoff run` on each, the scan-shift and four-state reset simulations, flat timing, the clock report and the target checks (hours; outside CI) |
-| `make handoff` | writes the hand-off views of the top to build/handoff/: GDS, LEF, Liberty per corner, netlist, SPEF per corner and the SDC of each mode, then checks the LEF against the GDS and the floorplan and each Liberty against the block's own timing |
+| `make ci` | the test command: model tests of both the sources and the ECO's patched copy, `signoff run --only lock,design,bench,coverage,mutants` at both levels and `--only lock,design,bench` on the ECO's configuration, the counter unit bench and its self-test, the partition through global placement with its constraint and floorplan checks, the top through floorplan, `signoff run --early` at both levels, and checks that the floorplan check fails on broken settings and the bench's FIFO rate on a slowed collector |
+| `make signoff` | rebuilds both levels from RTL to GDS with their ECOs and ECO 1, runs `signoff run` on `channel_group`, `lemhi_roc` and `lemhi_roc_eco1` and `signoff run --release` on `lemhi_roc_eco1`, the scan-shift and four-state reset simulations, the counter unit bench and the wrap run on the ECO's top, flat timing, the clock report, the target checks and the worst paths on both tops, and `make handoff` from the ECO's top (hours; outside CI) |
+| `make handoff` | writes the hand-off views of a routed top to build/handoff/: GDS, LEF, Liberty per mode and corner, both levels' netlists and SPEF per corner, a self-contained SDC for each mode and the chain file, then checks them (`handoff-selftest` plants a bad input for each check) |
 | `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `eco-channel_group`, `eco-lemhi_roc` | one level through one flow stage or its ECO, from the saved database of the stage before |
-| `make flat-timing`, `clock-report`, `check-targets`, `port-budgets` | the project's own timing, clock and target checks on the built levels (part of `make signoff`) |
+| `make eco1-source`, `eco1-synth`, `eco1` | ECO 1: the patched copy of the sources under build/eco1/src/, its synthesis, and the ECO stage on the routed top of release 1.0 |
+| `make eco1-counter-test`, `eco1-wrap-test` and their `-selftest` | the unit bench of the configuration counters (seconds) and the top bench's run across the HIT_WRITES wrap (about six minutes), each on the patched copy, and their runs on release 1.0's `config_unit` |
+| `make flat-timing`, `clock-report`, `check-targets`, `worst-paths`, `port-budgets` | the project's own timing, clock, target and worst-path reports on the built levels (part of `make signoff`) |
 
 Tools needed, as installed on the project's machines: the `signoff` command (the project's sign-off; it is run,
 never changed), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator,
@@ -79,13 +81,15 @@ earliest date and keeps the results found, so a stage is forced by deleting its 
 
 | folder | contents |
 |---|---|
-| rtl/ | SystemVerilog, one module per file |
+| rtl/ | SystemVerilog, one module per file, as in release 1.0 |
+| eco/ | the patch of ECO 1 (RTL, model, benches), which make applies to a copy of the sources |
 | tb/ | the self-checking top-level testbench, its port checkers and a bench of one partition on its own ports |
 | model/ | the Python reference model and the generator of tests/cases/ |
 | doc/ | the interface specification, the implementation plan, the design review table and the integration notes |
 | constraints/ | SDC by level and mode |
+| tests/ | the model's generated cases, the scan benches and the faults that the ECO's sign-off plants |
 | flow/ | flow settings and the Tcl hooks: floorplan, pins, macros, power grid, scan, clock trees, routing, ECO |
-| scripts/ | own checks: simulations, flat timing, clock report, targets, CI and sign-off targets |
+| scripts/ | own checks: simulations, flat timing, clock report, targets, worst paths, hand-off views and their checks, CI and sign-off targets |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
 | runs/ | the run table, run records, layout pictures and sign-off excerpts |
 
