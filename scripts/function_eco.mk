@@ -139,3 +139,10 @@ eco1-wrap-selftest: $(ECO1_DESIGN)
 	grep 'BENCH ERROR \[HIT_WRITES\] .*after the wrap: HIT_WRITES .* read ff, expected' $(ECO1_WRAP_SELFTEST)/test/run.log
 	grep -v '^- ' $(ECO1_WRAP_SELFTEST)/test/run.log | tail -n 1 | grep '^BENCH FAIL'
 	@echo "eco1-wrap-selftest: the wrap run fails on a saturating HIT_WRITES"
+
+# the cells that the ECO added and removed, over the base's
+.PHONY: eco1-picture
+eco1-picture: $(ECO1_RESULTS)/6_final.odb $(call content,flow/scripts/eco_picture.tcl flow/scripts/eco_picture.py)
+	PICTURE_BASE_DB=$(ECO1_BASE) PICTURE_DB=$(ECO1_RESULTS)/6_final.odb PICTURE_SHAPES=$(ECO1_DIR)/picture_shapes.txt \
+		openroad -exit -no_init flow/scripts/eco_picture.tcl > $(ECO1_DIR)/picture.log 2>&1
+	$(PYTHON_EXE) flow/scripts/eco_picture.py $(ECO1_DIR)/picture_shapes.txt $(ECO1_DIR)/eco1.png
