@@ -59,7 +59,22 @@ that lacked the database's escaped brackets.
    eco: 130 nets routed again
 
 The worst slack in those lines is that of the whole top on placement
-estimates, not of the new logic.
+estimates, not of the new logic. The router's antenna repair added three
+diodes, which the frozen figures do not count as cells.
+
+.. image:: lemhi_roc_eco1.png
+   :width: 600
+   :alt: new cells in red spread below the removed gates, drawn as blue outlines
+
+The picture (``make eco1-picture``) shows the cells that the ECO added in red
+and the removed gates as blue outlines, over the cells of the base in grey.
+The removed gates lay within 168 by 27 um. The new cells spread over 351 by
+272 um below them, because each one starts at the centroid of the cells that it
+connects to, which include the HIT_WRITES flops and ``packet_valid``, and the
+legalizer then takes the nearest free site in a dense area. Starting them in
+the sites that the removed gates free would keep them closer. The spread costs
+wire, not timing: none of the HIT_WRITES flops is among the five worst setup
+endpoints of the clock group, the fifth of which has +0.385 ns at ss.
 
 Sign-off
 --------
