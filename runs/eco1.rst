@@ -74,7 +74,7 @@ connects to, which include the HIT_WRITES flops and ``packet_valid``, and the
 legalizer then takes the nearest free site in a dense area. Starting them in
 the sites that the removed gates free would keep them closer. The spread costs
 wire, not timing: none of the HIT_WRITES flops is among the five worst setup
-endpoints of the clock group, the fifth of which has +0.385 ns at ss.
+endpoints of the clock group, the fifth of which has +0.475 ns at ss.
 
 Sign-off
 --------
