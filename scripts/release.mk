@@ -39,11 +39,13 @@ signoff-simulations: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb
 
 # The flat checks run on both tops, so that the clock figures before and
 # after the ECO stand side by side. The hand-off is the ECO's top, and its
-# SDC check reads that top's flat timing.
+# SDC check reads that top's flat timing. The hand-off's self-test reads the
+# finished hand-off, so it runs after it, also under make -j.
 signoff-checks:
 	$(MAKE) -k flat-timing clock-report check-targets targets-selftest worst-paths worst-paths-selftest; base=$$?; \
 	$(MAKE) -k $(ECO1_CHECKS) flat-timing clock-report check-targets worst-paths; eco=$$?; \
-	$(MAKE) -k $(ECO1_CHECKS) TOP_FINAL=$(ECO1_RESULTS)/6_final.odb handoff handoff-selftest; handoff=$$?; \
+	$(MAKE) $(ECO1_CHECKS) TOP_FINAL=$(ECO1_RESULTS)/6_final.odb handoff && \
+	$(MAKE) $(ECO1_CHECKS) TOP_FINAL=$(ECO1_RESULTS)/6_final.odb handoff-selftest; handoff=$$?; \
 	test $$base -eq 0 -a $$eco -eq 0 -a $$handoff -eq 0
 
 # hand-off views of one routed top, by default release 1.0's
