@@ -302,7 +302,8 @@ Views
 
 ``make handoff`` writes the views of one routed top to a hand-off folder and then checks them. The folder is
 emptied first, so that it never holds a view of another database. The inputs are make variables, and their
-defaults give the hand-off of release 1.0:
+defaults give the hand-off of release 1.0. ``make signoff`` hands off release 1.1, the ECO's top, by setting
+``TOP_FINAL``, ``FLAT_TOP_SIGNOFF=lemhi_roc_eco1`` and the ECO's flat-timing folder:
 
 .. list-table::
    :header-rows: 1
@@ -356,9 +357,9 @@ constraints of the mode, with every budget that those constraints count from ``a
 its reference pin. Each file names one pin for every corner. It is the register clock pin whose largest distance
 from the mean clock arrival over the three corners is smallest, which is the pin that ``at_mean_arrival`` takes
 in a session of all three corners. A flat-timing session takes the pin nearest the mean at its own corner. The
-hand-off pin of both modes lies within 0.63 ps of that pin at every corner:
+hand-off pin of both modes lies within 0.65 ps of that pin at every corner:
 
-.. list-table:: Reference pin of the mean arrival, release 1.0 (commit c97a221)
+.. list-table:: Reference pin of the mean arrival, release 1.1 (commit b0e4fc5)
    :header-rows: 1
 
    * - Corner
@@ -366,20 +367,20 @@ hand-off pin of both modes lies within 0.63 ps of that pin at every corner:
      - Pin of a one-corner session, from the mean (ps)
      - Hand-off pin, from the mean (ps)
    * - ss_100C_1v60
-     - 4.5131
+     - 4.5138
      - -0.01
-     - +0.02
+     - -0.03
    * - tt_025C_1v80
-     - 2.5276
-     - 0.00
-     - -0.63
+     - 2.5280
+     - +0.01
+     - -0.65
    * - ff_n40C_1v95
-     - 1.6745
+     - 1.6748
      - 0.00
-     - +0.59
+     - +0.60
 
 The hand-off pin is
-``u_group3/g_channel[15].u_channel.u_hit_buffer.g_entry[2].entry[38]$_DFF_P_/CLK``, and the header of each SDC
+``u_group3/g_channel[15].u_channel.u_hit_buffer.g_entry[2].entry[35]$_DFF_P_/CLK``, and the header of each SDC
 names it with its distance at each corner. ``reference/`` holds the distance of every register clock pin.
 
 The top's constraints bound ``afe_disc`` to the partition pins, which are hierarchical in the joined netlists and
@@ -404,14 +405,14 @@ bracket that belongs to a flattened name is escaped (``g_channel\[0\]``).
 Files
 -----
 
-.. list-table:: Hand-off files of release 1.0 (commit c97a221)
+.. list-table:: Hand-off files of release 1.1 (commit b0e4fc5)
    :header-rows: 1
 
    * - File
      - Size (bytes)
      - Contents
    * - ``lemhi_roc.gds``
-     - 98,128,286
+     - 98,234,722
      - Layout with the partitions and the SRAMs merged in
    * - ``lemhi_roc.lef``
      - 196,902
@@ -435,16 +436,16 @@ Files
      - 1,140,754
      - Timing model at ff_n40C_1v95, scan shift
    * - ``lemhi_roc.v``
-     - 3,012,510
+     - 3,016,119
      - Final netlist of the top, with ``channel_group`` and the SRAMs as instances
    * - ``channel_group.v``
      - 4,302,107
      - Final netlist of the partition
    * - ``lemhi_roc_slow.spef``, ``lemhi_roc_typical.spef``, ``lemhi_roc_fast.spef``
-     - 27,875,481, 27,557,897 and 27,278,008
+     - 28,015,699, 27,695,150 and 27,412,105
      - Parasitics of the top at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``channel_group_slow.spef``, ``channel_group_typical.spef``, ``channel_group_fast.spef``
-     - 26,012,062, 25,842,900 and 25,732,061
+     - 26,012,064, 25,842,902 and 25,732,063
      - Parasitics of the partition at the same corners
    * - ``func.sdc``
      - 434,456
@@ -459,10 +460,10 @@ Files
      - 1,183,674 and 1,186,497 in seven files each
      - Views of the partition in each mode that the Liberty sessions read, with their logs
    * - ``reference/``
-     - 16,288,194 in eight files
+     - 16,287,993 in eight files
      - Distance of every register clock pin from the mean, and the choice of the reference pin
    * - ``logs/``
-     - 45,995 in 14 files
+     - 45,949 in 14 files
      - Logs of the view, netlist and SDC sessions
 
 Checks
@@ -502,7 +503,7 @@ The Liberty check times both sides alike, with input and output delays of 0 ns o
 uncertainty. The largest difference of any bit is +0.087 ns on ``relay_rx_hold[3]`` at ss in both modes, and a
 positive difference means the Liberty is pessimistic. The shift views agree on the test pins as follows:
 
-.. list-table:: Shift Liberty against the flat block, release 1.0 (commit c97a221) (ns)
+.. list-table:: Shift Liberty against the flat block, release 1.1 (commit b0e4fc5) (ns)
    :header-rows: 1
 
    * - Ports and figure
@@ -532,7 +533,7 @@ positive difference means the Liberty is pessimistic. The shift views agree on t
 
 The SDC check gave the following worst slack, against flat timing's table, which has four decimals:
 
-.. list-table:: Worst slack of the hand-off SDC against flat timing, release 1.0 (commit c97a221) (ns)
+.. list-table:: Worst slack of the hand-off SDC against flat timing, release 1.1 (commit b0e4fc5) (ns)
    :header-rows: 1
 
    * - Mode and corner
@@ -541,13 +542,13 @@ The SDC check gave the following worst slack, against flat timing's table, which
      - Hold, flat
      - Hold, hand-off
    * - ``func`` ss_100C_1v60
-     - 0.1171
-     - 0.1171
-     - 0.4274
-     - 0.4274
+     - 0.1170
+     - 0.1170
+     - 0.4273
+     - 0.4273
    * - ``func`` tt_025C_1v80
      - 3.0234
-     - 3.0228
+     - 3.0227
      - 0.1417
      - 0.1417
    * - ``func`` ff_n40C_1v95
@@ -558,8 +559,8 @@ The SDC check gave the following worst slack, against flat timing's table, which
    * - ``shift`` ss_100C_1v60
      - 2.8065
      - 2.8065
-     - 0.4274
-     - 0.4274
+     - 0.4273
+     - 0.4273
    * - ``shift`` tt_025C_1v80
      - 3.4069
      - 3.4069
@@ -571,7 +572,7 @@ The SDC check gave the following worst slack, against flat timing's table, which
      - 0.0355
      - 0.0349
 
-The two differences of 0.6 ps are the distance of the hand-off pin from the pin of the one-corner session, on the
+The differences of 0.7 and 0.6 ps are the distance of the hand-off pin from the pin of the one-corner session, on the
 relay outputs that count from it (``relay_rx_hold[3]`` at tt, ``relay_tx[0]`` at ff).
 
 ``make handoff-selftest`` plants a bad copy of each input under ``build/handoff_selftest`` and fails unless every

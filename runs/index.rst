@@ -284,3 +284,25 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 211,314
      - `eco1 <eco1.rst>`_
+   * - release 1.1
+     - fc4980c, b0e4fc5
+     - channel_group
+     - GDS, ECO, sign-off PASS
+     - +0.138
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 247,323
+     - `release 1.1 <release-1.1.rst>`_
+   * - release 1.1
+     - fc4980c, b0e4fc5
+     - lemhi_roc_eco1
+     - GDS, ECO 1, sign-off PASS
+     - +0.270
+     - 0.00
+     - +0.013
+     - 0
+     - 0
+     - 211,314
+     - `release 1.1 <release-1.1.rst>`_

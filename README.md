@@ -9,30 +9,42 @@ configuration. It is built in sky130hd at 80 MHz as two levels: four copies of t
 
 <img src="runs/lemhi_roc_routed.png" width="600" alt="lemhi_roc routed, partitions along the north edge, SRAMs along the south">
 
-The picture is the routed top of release 1.0. runs/ also holds the placed top and both pictures of the partition.
+The picture is the routed top of release 1.0, which release 1.1 keeps but for 87 cells. runs/ also holds the placed
+top and both pictures of the partition.
 
-**Release 1.0, commit c97a221: SIGNOFF PASS at both levels.** One `make signoff` in a clean clone with an empty
-build/ folder rebuilt both levels from RTL to GDS and gave SIGNOFF PASS for `channel_group` (27 checks) and for
-`lemhi_roc` (29 checks), and `signoff run --release` passed the release bars on that build. The project's own checks
-passed on the same build: scan shift through all eight chains, the four-state reset simulations, flat timing in
-both modes at ss, tt and ff, the clock report and the target checks. signoff/pending is empty. The run took 134
-minutes; its record is runs/release.rst.
+**Release 1.1, commit b0e4fc5: SIGNOFF PASS for `channel_group`, `lemhi_roc` and `lemhi_roc_eco1`.** Release
+1.1 makes HIT_WRITES count modulo 2^16, so that the FIFO's write rate can be read at any time, by an ECO on the
+routed top of release 1.0 (runs/eco1.rst). The RTL, model and bench changes are one patch, eco/hit_writes_wrap.patch,
+which make applies to a copy of the sources. The ECO copied the new logic into free sites: 87 cells added,
+70 removed, none of release 1.0's cells moved, the clock tree, pins and outline unchanged. In a clean clone with an
+empty build/ folder, `make signoff` rebuilt release 1.0, applied the ECO and gave SIGNOFF PASS for
+`channel_group` (27 checks), `lemhi_roc` (29 checks) and the ECO's configuration `lemhi_roc_eco1` (31 checks, lock not applicable in a clone without the locked files beside it), and
+`signoff run --release` passed on the ECO's configuration (32 checks). The project's own checks passed on the ECO's top: scan
+shift through all eight chains, the four-state reset simulations, the counter unit bench and the top bench's run
+across the wrap, flat timing in both modes at ss, tt and ff, the clock report, the target checks, and `make handoff`
+with its checks. signoff/pending is empty. The run needed two starts, because the
+first read the ECO's make rules too late to build it, and its checks phase was run again on commit b0e4fc5, because
+the hand-off's self-test had started beside the hand-off that it reads. runs/release-1.1.rst records this.
+
+Release 1.0 (commit c97a221, runs/release.rst) is the same design with a saturating HIT_WRITES. Its RTL, constraints
+and flow scripts are unchanged, so `make` still rebuilds it and `signoff/lemhi_roc.toml` still signs it off. The
+release 1.1 run rebuilt it bit for bit (netlists and DEF of both levels) and signed it off again.
 
 ## Targets and results
 
-Every figure comes from the release run of commit c97a221. The last column names the report: "release" is
+Every figure comes from the release 1.1 run (commits fc4980c and b0e4fc5), on the ECO's top. The last column names the report: "release" is
 `signoff run` or the target checks, "flat" the project's flat timing and clock report on both levels' netlists with
 the sign-off's extracted parasitics. SRAM paths rest on the kit's typical-only Liberty and are estimates.
 
 | target | required | result | source |
 |---|---|---|---|
-| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.138 ns, top +0.268 ns, flat +0.117 ns | release |
+| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.138 ns, top +0.270 ns, flat +0.117 ns | release |
 | hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | partition +0.053 ns, top +0.013 ns, flat +0.035 ns (ff) | release |
 | modes | func 12.5 ns, shift 50 ns | both pass at three corners, in sign-off and flat | release |
-| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.102 ns at ff on the worst of 64 inputs, SAR loop setup +1.487 ns at ss | release |
+| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.102 ns at ff on the worst of 64 inputs, SAR loop setup +1.486 ns at ss | release |
 | insertion inside a partition | <= 3.5 ns | 2.543 ns at most, ss | flat |
-| insertion from the block pin | <= 6.0 ns | 4.898 ns at most, ss | flat |
-| partition clock pins | 1.75 ns, within 0.1 ns (design aim) | 2.050 to 2.078 ns, ss (missed, one buffer beside each pin) | flat |
+| insertion from the block pin | <= 6.0 ns | 4.899 ns at most, ss | flat |
+| partition clock pins | 1.75 ns, within 0.1 ns (design aim) | 2.051 to 2.078 ns, ss (missed, one buffer beside each pin) | flat |
 | skew inside a partition | <= 0.6 ns | 0.265 ns ss, 0.104 ns ff | flat |
 | skew across the block, SRAM clock pins included | <= 0.8 ns | 0.572 ns ss, 0.204 ns ff | flat |
 | clock-pin slew | <= 150 ps at tt | 126 ps at scan_lockup_0 | flat |
@@ -51,6 +63,8 @@ the sign-off's extracted parasitics. SRAM paths rest on the kit's typical-only L
 | coverage | 90% lines and branches | top 99.7/99.2%, partition 100/100% | release |
 | DRC, LVS, antennas | clean | clean at both levels | release |
 | scan | every flop in a chain | 26,073 flops in 8 chains of 3,260 and 3,259, shifted in simulation | release |
+| HIT_WRITES (release 1.1) | counts modulo 2^16, error counters saturate | 0xFFD9 then 0x0029 across the wrap in mid-traffic, RX_ERR held at 0xFFFF, in the wrap run | own |
+| ECO 1 against release 1.0 | no cell of the base moved, clock tree, pins and outline kept | 87 cells added, 70 removed, 0 moved, 324 nets routed again | release |
 
 ## Using the repository
 
@@ -100,3 +114,9 @@ listed, not gated, by the clock report: the partition clock pins arrive at 2.05 
 1.75 ns, the partition registers 2.28 to 2.54 ns behind their pin against 2.25 ns, and the block's sinks span 4.33 to
 4.90 ns against 3.75 to 4.25 ns. The block is 1,661 um tall, not the plan's 1,595 um, because the partition came
 out at 666 um. The relay outputs hold by 35 ps at ff in flat timing, the narrowest margin of the release.
+
+ECO 1 placed its new cells over 351 by 272 um rather than in the sites of the gates it removed (runs/eco1.rst), and
+the top's sign-off bench cannot reach the HIT_WRITES wrap in its time, so the wrap is covered by its own six-minute
+run and by two faults of the ECO's sign-off. The FIFO capture clock net carries 1.07 ns of slew at ss on both
+capture gates' clock pins, under every limit that applies. Its cause is in runs/release-1.1.rst, and a fix waits for
+a release that changes the base.
