@@ -198,7 +198,5 @@ clean-flow:
 # own checks: simulations, flat timing, clock report and targets
 include scripts/sim.mk
 include scripts/signoff.mk
-# read before the files whose rules name the ECO's results
-include scripts/function_eco.mk
 include scripts/ci.mk
 include scripts/release.mk

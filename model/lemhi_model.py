@@ -40,6 +40,10 @@ COMMAND_MARGIN = 8
 
 MASK64 = (1 << 64) - 1
 
+# error counters stop at their top, HIT_WRITES wraps
+COUNTER_TOP = 0xFFFF
+WRAPPING_COUNTERS = {"hit_writes"}
+
 
 class CaseError(Exception):
     pass
@@ -343,7 +347,9 @@ class LemhiModel:
         return None
 
     def count(self, key, cycle):
-        if self.counters[key] < 0xFFFF:
+        if key[0] in WRAPPING_COUNTERS:
+            self.counters[key] = (self.counters[key] + 1) & COUNTER_TOP
+        elif self.counters[key] < COUNTER_TOP:
             self.counters[key] += 1
         self.counter_changes[key].append(cycle)
 

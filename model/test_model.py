@@ -189,16 +189,52 @@ def test_hit_writes_counts_hits_and_clears_on_low_write():
     assert model.counters[("hit_writes", 0)] == 0
 
 
-def test_hit_writes_saturates_and_shares_the_holding_register():
+def test_hit_writes_wraps_and_shares_the_holding_register():
     model = LemhiModel()
     model.counters[("hit_writes", 0)] = 0xFFFF
     model.count(("hit_writes", 0), 0)
-    assert model.counters[("hit_writes", 0)] == 0xFFFF
+    assert model.counters[("hit_writes", 0)] == 0x0000
     model.counters[("hit_writes", 0)] = 0x0123
     assert model.read_register(0x22, 1) == 0x23
     model.counters[("hit_writes", 0)] = 0x0400
     assert model.read_register(0x23, 2) == 0x01
     assert model.read_register(0x21, 3) == 0x01
+
+
+def read_counter(model, address, cycle):
+    low = model.read_register(address, cycle)
+    return low | model.read_register(address + 1, cycle + 1) << 8
+
+
+def test_hit_writes_rate_across_the_wrap():
+    model = LemhiModel()
+    key = ("hit_writes", 0)
+    model.counters[key] = 0xFFF0
+    first = read_counter(model, 0x22, 0)
+    for cycle in range(0x30):
+        model.count(key, cycle)
+    second = read_counter(model, 0x22, 100)
+    assert (first, second) == (0xFFF0, 0x0020)
+    assert (second - first) % 0x10000 == 0x30
+
+
+@pytest.mark.parametrize("key, address", [
+    (("rx_err", 0), 0x10),
+    (("rx_err", 3), 0x16),
+    (("tx_drop", 1), 0x1A),
+    (("relay_drop", 0), 0x20),
+])
+def test_error_counters_saturate_until_cleared(key, address):
+    model = LemhiModel()
+    model.counters[key] = 0xFFFD
+    for cycle in range(5):
+        model.count(key, cycle)
+    assert read_counter(model, address, 10) == 0xFFFF
+    model.write_register(address + 1, 0x00, 20)
+    assert model.counters[key] == 0xFFFF
+    model.write_register(address, 0x5A, 30)
+    model.count(key, 31)
+    assert read_counter(model, address, 40) == 0x0001
 
 
 def test_period_loads_whole_on_last_byte():

@@ -38,6 +38,7 @@ module config_unit (
   localparam logic [2:0] REPLY = 3'd4;
 
   localparam int COUNTERS = 10;
+  localparam int HIT_WRITES = 9;
 
   logic                      id_latched;
   logic [2:0]                state;
@@ -204,7 +205,7 @@ module config_unit (
     end
   end
 
-  // saturating counters
+  // error counters saturate, HIT_WRITES wraps
   assign increment = {hit_write_inc, relay_drop_inc, tx_drop_inc, rx_error_inc};
 
   for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
@@ -215,7 +216,7 @@ module config_unit (
         counter[i] <= '0;
       end else if (global_write && counter_hit[i] && !address[0]) begin
         counter[i] <= '0;
-      end else if (increment[i] && (counter[i] != 16'hffff)) begin
+      end else if (increment[i] && (i == HIT_WRITES || counter[i] != 16'hffff)) begin
         counter[i] <= counter[i] + 1'b1;
       end
     end

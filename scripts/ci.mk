@@ -1,7 +1,7 @@
-# checks of every landing: function sign-off of both levels and of the ECO's
-# patched sources, the unit bench of the counters and its self-test, the bench's FIFO
-# rate on a slowed collector, the partition through global placement, the top
-# through floorplan, early sign-off and the floorplan rules
+# checks of every landing: function sign-off of both levels, the unit bench of
+# the counters and its self-test, the bench's FIFO rate on a slowed collector,
+# the partition through global placement with its spares, the top through
+# floorplan, early sign-off and the floorplan rules
 
 CI_DIR = build/ci
 CI_VIEWS = $(CI_DIR)/views
@@ -10,21 +10,20 @@ CI_TOP_RESULTS = $(CI_TOP_WORK)/results/sky130hd/$(TOP)/base
 CI_PARTITION_VIEWS = $(CI_VIEWS)/$(PARTITION).lef $(foreach corner,slow typical fast,$(CI_VIEWS)/$(PARTITION)_$(corner).lib)
 CI_SRAM_VIEWS = $(foreach sram,$(SRAMS),$(CI_VIEWS)/$(sram).lef $(CI_VIEWS)/$(sram).lib)
 
-.PHONY: ci ci-model ci-function ci-early ci-floorplan ci-selftest
+.PHONY: ci ci-model ci-function ci-spares ci-early ci-floorplan ci-selftest
 
-ci: ci-model eco1-model ci-function bench-selftest eco1-counter-test eco1-counter-selftest ci-flow ci-early ci-floorplan ci-selftest
+ci: ci-model ci-function bench-selftest counter-test counter-selftest ci-flow ci-spares ci-early ci-floorplan ci-selftest
 	@echo "CI: every check passed"
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # an open item on the pending list keeps the verdict OPEN, which exits 0
-ci-function: $(ECO1_DESIGN)
+ci-function:
 	set -e; for level in $(LEVELS); do \
 		signoff run -j $(NUM_CORES) signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 			--out build/signoff/ci-$$level; \
 	done
-	signoff run -j $(NUM_CORES) signoff/$(ECO1_SIGNOFF).toml --only lock,design,bench --out build/signoff/ci-$(ECO1_SIGNOFF)
 
 # The top's synthesis and floorplan need a view of the partition. Here it comes
 # from the partition's global placement with an ideal clock, good enough for

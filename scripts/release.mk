@@ -3,7 +3,7 @@
 TOP_FINAL ?= $(TOP_ECO_RESULTS)/6_final.odb
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-levels signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO1_SIGNOFF) signoff-release \
+.PHONY: signoff signoff-levels signoff-$(PARTITION) signoff-$(TOP) signoff-release \
 	signoff-simulations signoff-checks handoff handoff-selftest
 
 # Every step runs even when one before it fails, so that one pass lists every
@@ -14,7 +14,7 @@ signoff:
 	$(MAKE) -k signoff-checks; checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0
 
-signoff-levels: signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO1_SIGNOFF) signoff-release
+signoff-levels: signoff-$(PARTITION) signoff-$(TOP) signoff-release
 
 signoff-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 	signoff run -j $(NUM_CORES) signoff/$(PARTITION).toml $(SIGNOFF_ARGS)
@@ -23,32 +23,25 @@ signoff-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 signoff-$(TOP): $(TOP_FINAL) signoff-$(PARTITION)
 	signoff run -j $(NUM_CORES) signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
-# the ECO's top, with the partition of release 1.0
-signoff-$(ECO1_SIGNOFF): $(ECO1_RESULTS)/6_final.odb signoff-$(PARTITION)
-	signoff run -j $(NUM_CORES) signoff/$(ECO1_SIGNOFF).toml $(SIGNOFF_ARGS)
+signoff-release: $(TOP_FINAL) signoff-$(PARTITION)
+	signoff run -j $(NUM_CORES) signoff/$(TOP).toml --release --out $(SIGNOFF_DIR)/release-$(TOP)
 
-signoff-release: $(ECO1_RESULTS)/6_final.odb signoff-$(PARTITION)
-	signoff run -j $(NUM_CORES) signoff/$(ECO1_SIGNOFF).toml --release --out $(SIGNOFF_DIR)/release-$(ECO1_SIGNOFF)
+# The counters' unit bench and the top bench's run across the HIT_WRITES
+# wrap stand in for the sign-off bench, which cannot reach the wrap.
+signoff-simulations: $(ECO_RESULTS)/6_final.odb $(TOP_FINAL)
+	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) sim-selftest scan-sim-$(TOP) reset-sim-$(TOP) \
+		counter-test counter-selftest wrap-test wrap-selftest
 
-# The released top is the ECO's, so its simulations run on that netlist and
-# the patched sources.
-signoff-simulations: $(ECO_RESULTS)/6_final.odb $(ECO1_RESULTS)/6_final.odb
-	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) sim-selftest; partition=$$?; \
-	$(MAKE) -k $(ECO1_SIMULATIONS) eco1-counter-test eco1-counter-selftest eco1-wrap-test eco1-wrap-selftest; top=$$?; \
-	test $$partition -eq 0 -a $$top -eq 0
-
-# The flat checks run on both tops, so that the clock figures before and
-# after the ECO stand side by side. The hand-off is the ECO's top, and its
-# SDC check reads that top's flat timing. The hand-off's self-test reads the
-# finished hand-off, so it runs after it, also under make -j.
+# The hand-off's SDC check reads the top's flat timing, and its self-test
+# reads the finished hand-off, so each runs after the one before, also under
+# make -j.
 signoff-checks:
-	$(MAKE) -k flat-timing clock-report check-targets targets-selftest worst-paths worst-paths-selftest; base=$$?; \
-	$(MAKE) -k $(ECO1_CHECKS) flat-timing clock-report check-targets worst-paths; eco=$$?; \
-	$(MAKE) $(ECO1_CHECKS) TOP_FINAL=$(ECO1_RESULTS)/6_final.odb handoff && \
-	$(MAKE) $(ECO1_CHECKS) TOP_FINAL=$(ECO1_RESULTS)/6_final.odb handoff-selftest; handoff=$$?; \
-	test $$base -eq 0 -a $$eco -eq 0 -a $$handoff -eq 0
+	$(MAKE) -k flat-timing clock-report check-targets targets-selftest worst-paths worst-paths-selftest \
+		spare-report spare-selftest; checks=$$?; \
+	$(MAKE) handoff && $(MAKE) handoff-selftest; handoff=$$?; \
+	test $$checks -eq 0 -a $$handoff -eq 0
 
-# hand-off views of one routed top, by default release 1.0's
+# hand-off views of the routed top
 HANDOFF ?= build/handoff
 HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)/$(FLAT_TOP_SIGNOFF)
 HANDOFF_FLAT ?= $(FLAT_RUN)

@@ -112,3 +112,62 @@ wrap-test:
 	  || { tail -n 20 $(WRAP_TEST_DIR)/run.log; exit 1; }
 	grep -E '^(before|after|saturated|still|note)|^BENCH' $(WRAP_TEST_DIR)/run.log
 	grep -v '^- ' $(WRAP_TEST_DIR)/run.log | tail -n 1 | grep -qx 'BENCH PASS'
+
+# unit bench of the configuration counters
+COUNTER_ROOT ?= $(SIM_ROOT)
+COUNTER_DIR ?= $(SIM_ROOT)/build/counter_test
+
+.PHONY: counter-test counter-selftest wrap-selftest
+
+counter-test:
+	rm -rf $(COUNTER_DIR)
+	mkdir -p $(COUNTER_DIR)
+	verilator --binary --timing --timescale 1ns/1ps -j 4 -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(COUNTER_DIR)/obj --top-module counter_tb -o counter_tb \
+	  $(COUNTER_ROOT)/rtl/config_unit.sv $(COUNTER_ROOT)/tb/counter_tb.sv > $(COUNTER_DIR)/build.log 2>&1 \
+	  || { tail -n 20 $(COUNTER_DIR)/build.log; exit 1; }
+	$(COUNTER_DIR)/obj/counter_tb > $(COUNTER_DIR)/run.log 2>&1 \
+	  || { grep '^COUNTER' $(COUNTER_DIR)/run.log | head -n 20; exit 1; }
+	grep -x 'COUNTER PASS' $(COUNTER_DIR)/run.log
+
+# The unit bench must fail on two broken copies of config_unit: HIT_WRITES
+# saturating as in release 1.0, and RELAY_DROP (counter 8) wrapping.
+COUNTER_SELFTEST = $(SIM_ROOT)/build/counter_selftest
+COUNTER_CONDITION = (i == HIT_WRITES || counter\[i\] != 16'hffff)
+
+counter-selftest:
+	rm -rf $(COUNTER_SELFTEST)
+	for copy in saturating wrapping; do \
+	  mkdir -p $(COUNTER_SELFTEST)/$$copy/rtl $(COUNTER_SELFTEST)/$$copy/tb || exit 1; \
+	  cp $(SIM_ROOT)/tb/counter_tb.sv $(COUNTER_SELFTEST)/$$copy/tb/ || exit 1; \
+	done
+	sed "s/$(COUNTER_CONDITION)/(counter[i] != 16'hffff)/" $(SIM_ROOT)/rtl/config_unit.sv \
+	  > $(COUNTER_SELFTEST)/saturating/rtl/config_unit.sv
+	sed "s/$(COUNTER_CONDITION)/(i == HIT_WRITES || i == 8 || counter[i] != 16'hffff)/" $(SIM_ROOT)/rtl/config_unit.sv \
+	  > $(COUNTER_SELFTEST)/wrapping/rtl/config_unit.sv
+	! cmp -s $(SIM_ROOT)/rtl/config_unit.sv $(COUNTER_SELFTEST)/saturating/rtl/config_unit.sv
+	! cmp -s $(SIM_ROOT)/rtl/config_unit.sv $(COUNTER_SELFTEST)/wrapping/rtl/config_unit.sv
+	for copy in saturating wrapping; do \
+	  ! $(MAKE) --no-print-directory -f $(SIM_ROOT)/scripts/sim.mk counter-test COUNTER_ROOT=$(COUNTER_SELFTEST)/$$copy \
+	    COUNTER_DIR=$(COUNTER_SELFTEST)/$$copy/test > $(COUNTER_SELFTEST)/$$copy.log 2>&1 || exit 1; \
+	  grep -x 'COUNTER FAIL: [0-9]* errors' $(COUNTER_SELFTEST)/$$copy/test/run.log || exit 1; \
+	done
+	grep -q 'HIT_WRITES read ffff, expected 0002' $(COUNTER_SELFTEST)/saturating/test/run.log
+	grep -q 'RELAY_DROP read 0002, expected ffff' $(COUNTER_SELFTEST)/wrapping/test/run.log
+	@echo "counter-selftest: the unit bench fails on a saturating HIT_WRITES and on a wrapping RELAY_DROP"
+
+# The wrap run must fail on a copy whose HIT_WRITES saturates, and for that reason.
+WRAP_SELFTEST = $(SIM_ROOT)/build/wrap_selftest
+
+wrap-selftest:
+	rm -rf $(WRAP_SELFTEST)
+	mkdir -p $(WRAP_SELFTEST)/copy
+	cp -r $(addprefix $(SIM_ROOT)/,rtl tb model tests designs) $(WRAP_SELFTEST)/copy/
+	sed "s/$(COUNTER_CONDITION)/(counter[i] != 16'hffff)/" $(SIM_ROOT)/rtl/config_unit.sv \
+	  > $(WRAP_SELFTEST)/copy/rtl/config_unit.sv
+	! cmp -s $(SIM_ROOT)/rtl/config_unit.sv $(WRAP_SELFTEST)/copy/rtl/config_unit.sv
+	! $(MAKE) --no-print-directory -f $(SIM_ROOT)/scripts/sim.mk wrap-test WRAP_TEST_ROOT=$(WRAP_SELFTEST)/copy \
+	  WRAP_TEST_DIR=$(WRAP_SELFTEST)/test PYTHON=$(PYTHON) > $(WRAP_SELFTEST)/wrap-test.log 2>&1
+	grep 'BENCH ERROR \[HIT_WRITES\] .*after the wrap: HIT_WRITES .* read ff, expected' $(WRAP_SELFTEST)/test/run.log
+	grep -v '^- ' $(WRAP_SELFTEST)/test/run.log | tail -n 1 | grep '^BENCH FAIL'
+	@echo "wrap-selftest: the wrap run fails on a saturating HIT_WRITES"

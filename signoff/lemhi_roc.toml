@@ -13,3 +13,11 @@ sdc = ["constraints/lemhi_roc/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/lemhi_roc/shift.sdc"]
+
+# The top's bench cannot reach the HIT_WRITES wrap in its time, so the unit
+# bench of the counters catches a HIT_WRITES that saturates again.
+[[fault]]
+name = "hit_writes_saturates"
+patch = "tests/faults/hit_writes_saturates.patch"
+command = "make counter-test"
+says = "HIT_WRITES read ffff, expected 0002"

@@ -903,7 +903,7 @@ module lemhi_roc_tb;
     written[0] = bytes[0] | bytes[1] << 8;
     written[1] = bytes[2] | bytes[3] << 8;
     between = send_started[1][base + 2].start - send_started[1][base].start;
-    value = real'(written[1] - written[0]) / real'(between);
+    value = real'((written[1] - written[0]) & 'hffff) / real'(between);
     $display("note: HIT_WRITES read %0d and %0d with the read commands %0d cycles apart", written[0], written[1], between);
     $display("FIGURE fifo_hits_per_cycle %.3f", value);
     if (written[0] == 0 || written[1] >= 1024)
@@ -1724,9 +1724,9 @@ module lemhi_roc_tb;
     wait_hits(1500 * 66);
 
     // every hit passed the FIFO once, and only a write of the low byte clears the count
-    expect_reads(1, '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1}, '{hits_matched & 'hff, hits_matched >> 8});
+    expect_reads(1, '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1}, '{hits_matched & 'hff, (hits_matched >> 8) & 'hff});
     cfg_write(1, HIT_WRITES_ADDR + 1, 'h5a);
-    expect_reads(1, '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1}, '{hits_matched & 'hff, hits_matched >> 8});
+    expect_reads(1, '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1}, '{hits_matched & 'hff, (hits_matched >> 8) & 'hff});
     cfg_write(1, HIT_WRITES_ADDR, 'h5a);
     expect_reads(1, '{HIT_WRITES_ADDR, HIT_WRITES_ADDR + 1}, '{0, 0});
     expect_quiet("fifo_full");
@@ -1951,10 +1951,137 @@ module lemhi_roc_tb;
       replay_case(names[i]);
   endtask
 
+  // HIT_WRITES across its wrap and RX_ERR of port 3 at its top, with hits and bad frames flowing throughout
+  localparam int HELD_WRITES = 1024 + 1;
+  localparam int WRAP_BACKLOG = 1200;
+  localparam int ERROR_PORT = 3;
+  bit wrap_traffic = 1'b0;
+  bit wrap_triggers = 1'b0;
+
+  function automatic int frames_started(int port, int by);
+    int total;
+    total = send_started[port].size();
+    while (total > 0 && send_started[port][total - 1].start > by)
+      total--;
+    return total;
+  endfunction
+
+  // Channels are triggered in turn only while fewer than WRAP_BACKLOG hits are on their way, which keeps the FIFO
+  // full without filling any hit buffer, so no trigger is lost.
+  task automatic wrap_stimulus();
+    int channel = 0;
+    int count = 0;
+    int bad = 0;
+    bit [63:0] packet;
+
+    while (wrap_traffic) begin
+      if (send_queue[ERROR_PORT].size() < 2) begin
+        packet = track_relayed_packet(ERROR_PORT, bad++);
+        packet[63] = ~packet[63];
+        send_queue[ERROR_PORT].push_back(raw_frame(packet, 1'b1));
+      end
+      if (wrap_triggers && !afe_disc[channel] && outstanding_hits() < WRAP_BACKLOG) begin
+        disc(channel, (channel * 7 + count * 29) & 255);
+        channel = (channel + 1) % channel_count;
+        count++;
+      end
+      step();
+    end
+  endtask
+
+  // The upstream port is held first, so that the FIFO and the upstream frame register fill and HIT_WRITES
+  // stands still at the hits seen plus the 1,025 held. Every read goes to port 1, because the counters share
+  // one holding register.
+  task automatic check_held_counters(string moment);
+    int base;
+    int bytes[4];
+    int written;
+    int wanted;
+    int errors;
+    int lowest;
+    int highest;
+
+    hold_to_dut[0] = 1'b1;
+    step(300);
+    written = hits_matched + HELD_WRITES;
+    wanted = written & 'hffff;
+    base = send_started[1].size();
+    send(1, config_packet(TYPE_READ, own_id, HIT_WRITES_ADDR, 0));
+    send(1, config_packet(TYPE_READ, own_id, HIT_WRITES_ADDR + 1, 0));
+    send(1, config_packet(TYPE_READ, own_id, RX_ERR_ADDR + 2 * ERROR_PORT, 0));
+    send(1, config_packet(TYPE_READ, own_id, RX_ERR_ADDR + 2 * ERROR_PORT + 1, 0));
+    wait_reply(1, HIT_WRITES_ADDR, bytes[0]);
+    wait_reply(1, HIT_WRITES_ADDR + 1, bytes[1]);
+    wait_reply(1, RX_ERR_ADDR + 2 * ERROR_PORT, bytes[2]);
+    wait_reply(1, RX_ERR_ADDR + 2 * ERROR_PORT + 1, bytes[3]);
+    hold_to_dut[0] = 1'b0;
+
+    $display("%s: HIT_WRITES read %02h then %02h, expected %04h for %0d hits written, cycle %0d", moment, bytes[0],
+             bytes[1], wanted, written, cycle);
+    if (bytes[0] != (wanted & 'hff))
+      report("error", "HIT_WRITES", $sformatf("%s: HIT_WRITES low byte read %02h, expected %02h of %04h", moment,
+                                              bytes[0], wanted & 'hff, wanted));
+    if (bytes[1] != wanted >> 8)
+      report("error", "HIT_WRITES", $sformatf("%s: HIT_WRITES high byte read %02h, expected %02h of %04h", moment,
+                                              bytes[1], wanted >> 8, wanted));
+
+    // frames that ended well before the low-byte read are counted, and none that started after its reply
+    lowest = frames_started(ERROR_PORT, send_started[1][base + 2].start - 30);
+    highest = frames_started(ERROR_PORT, cycle);
+    errors = bytes[2] | bytes[3] << 8;
+    $display("%s: RX_ERR of port %0d read %04h after %0d to %0d frames with a parity error", moment, ERROR_PORT, errors,
+             lowest, highest);
+    lowest = lowest < 'hffff ? lowest : 'hffff;
+    highest = highest < 'hffff ? highest : 'hffff;
+    if (errors < lowest || errors > highest)
+      report("error", "RX_ERR", $sformatf("%s: RX_ERR of port %0d read %04h, expected %04h to %04h", moment, ERROR_PORT,
+                                          errors, lowest, highest));
+  endtask
+
+  task automatic test_hit_writes_wrap();
+    watchdog_cycles = 4500000;
+    wrap_traffic = 1'b1;
+    fork
+      wrap_stimulus();
+    join_none
+    cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 1);
+    cfg_sync(0);
+    wrap_triggers = 1'b1;
+
+    // 40 writes either side of the wrap
+    while (hits_matched + HELD_WRITES < 'h10000 - 40)
+      step();
+    check_held_counters("before the wrap");
+    while (hits_matched + HELD_WRITES < 'h10000 + 40)
+      step();
+    check_held_counters("after the wrap");
+
+    // RX_ERR at 0xffff, and still there 20 bad frames later
+    while (frames_started(ERROR_PORT, cycle - 100) < 'hffff + 20)
+      step();
+    check_held_counters("saturated");
+    while (frames_started(ERROR_PORT, cycle - 100) < 'hffff + 40)
+      step();
+    check_held_counters("still saturated");
+
+    // stop with the upstream port held, so that no hit is on the line when the expected ones are dropped
+    wrap_triggers = 1'b0;
+    step(40);
+    wrap_traffic = 1'b0;
+    hold_to_dut[0] = 1'b1;
+    wait_sent(ERROR_PORT, 300);
+    step(300);
+    $display("note: %0d hits seen, %0d bad frames sent on port %0d, %0d hits left inside the block", hits_matched,
+             send_count[ERROR_PORT], ERROR_PORT, outstanding_hits());
+    for (int c = 0; c < channel_count; c++)
+      expected[c].delete();
+    expect_quiet("hit_writes_wrap");
+  endtask
+
   // each test runs in its own process, because Verilator compiles one process that holds every test
   // for many minutes
   string test_names[$] = '{"workload", "hitlink", "sar", "broadcast", "heldport", "resync", "reachable", "config",
-                           "triggers", "fifo_full", "resets", "model_cases"};
+                           "triggers", "fifo_full", "resets", "model_cases", "hit_writes_wrap"};
   int running = -1;
   bit finished = 1'b0;
 
@@ -2027,6 +2154,12 @@ module lemhi_roc_tb;
   initial begin
     wait (running == 11);
     test_model_cases();
+    finished = 1'b1;
+  end
+
+  initial begin
+    wait (running == 12);
+    test_hit_writes_wrap();
     finished = 1'b1;
   end
 
