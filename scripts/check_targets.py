@@ -167,13 +167,14 @@ def timing_sections(mode):
 
 
 def clock_sections(mode, corner):
-    checks = ["unclocked_sinks", "partition_insertion", "block_insertion", "partition_skew", "block_skew", "mean_offset"]
+    checks = ["unclocked_sinks", "partition_insertion", "block_insertion", "partition_skew", "block_skew", "mean_offset",
+              "clock_tree_slew"]
     if corner.startswith("tt_"):
         checks.append("clock_pin_slew")
     if mode == "func":
         checks.append("dac_to_pin")
     figures = [f"{group}_{part}" for group in GROUPS for part in ("pin", "registers")] + \
-        ["clock_pin_slew", "clock_tree_slew", "clock_tree_slew_net"]
+        ["clock_pin_slew", "clock_tree_slew", "clock_tree_slew_net", "clock_tree_inner_slew", "clock_tree_sink_slew"]
     return checks, figures
 
 
@@ -545,7 +546,7 @@ def selftest(options):
             outcomes.append(fields[4] == "FAIL")
             print(f"{'seen' if fields[4] == 'FAIL' else 'NOT SEEN'}: clock {fields[1]} fails on the limit {fields[3]}")
         names = {fields[1] for fields in checks}
-        for name in ("clock_pin_slew", "dac_to_pin", "block_skew", "mean_offset"):
+        for name in ("clock_pin_slew", "clock_tree_slew", "dac_to_pin", "block_skew", "mean_offset"):
             if name not in names:
                 print(f"NOT SEEN: the flat selftest session has no clock check {name}")
                 outcomes.append(False)

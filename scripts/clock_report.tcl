@@ -134,6 +134,33 @@ while {[llength $waiting]} {
 close $tree
 puts $report [format "clock-pin slew: %.3f ns at %s" {*}$worst_sink]
 puts $report [format "clock-tree slew: %.3f ns at %s, over %d pins" {*}$worst_tree [dict size $seen]]
+
+# worst ten pins of the tree, and the build aims at the sinks and inside
+set sink_names [dict create]
+foreach pin [concat $register_pins $sram_pins] { dict set sink_names [get_full_name $pin] 1 }
+set slews {}
+set worst_inner 0.0
+set worst_sink_pin 0.0
+dict for {pin from} $seen {
+  set name [get_full_name $pin]
+  set slew [get_property $pin slew_max]
+  lappend slews [list $slew $name [[[$pin instance] cell] name]]
+  if {[dict exists $sink_names $name]} {
+    set worst_sink_pin [expr {max($worst_sink_pin, $slew)}]
+  } else {
+    set worst_inner [expr {max($worst_inner, $slew)}]
+  }
+}
+puts $report "worst ten pins of the clock tree"
+foreach entry [lrange [lsort -real -decreasing -index 0 $slews] 0 9] {
+  lassign $entry slew name cell
+  puts $report [format "  %8.4f ns  %-64s %s" $slew $name $cell]
+  puts $tsv [join [list tree_pin $name $cell $slew] \t]
+}
+puts $report [format "tree pins inside the tree up to %.3f ns (build aim 0.4 ns at ss), at the sinks up to %.3f ns (aim 0.3 ns)" \
+  $worst_inner $worst_sink_pin]
+puts $tsv [join [list figure clock_tree_inner_slew $worst_inner] \t]
+puts $tsv [join [list figure clock_tree_sink_slew $worst_sink_pin] \t]
 puts $tsv [join [list figure clock_pin_slew {*}$worst_sink] \t]
 puts $tsv [join [list figure clock_tree_slew {*}$worst_tree] \t]
 
@@ -274,6 +301,9 @@ foreach group $groups {
 puts $report [format "partition register means within %.3f ns of the top's" $mean_offset]
 lappend checks mean_offset $mean_offset [limit mean_offset 0.4]
 
+# Every pin of the tree is held to the SDC's clock-path limit at every corner.
+lappend checks clock_tree_slew [lindex $worst_tree 0] [limit tree_slew 0.5]
+
 # The signoff clocks check holds the clock-pin slew to 150 ps at tt only. The
 # other corners are listed, and CLOCK_PIN_SLEW gates whichever corner it is set in.
 if {[info exists ::env(CLOCK_PIN_SLEW)] || [string match tt_* $corner]} {
@@ -360,6 +390,7 @@ foreach {name figure bound} $checks {
     set state [expr {$figure <= $bound ? "PASS" : "FAIL"}]
     set shown [format [expr {$name eq "unclocked_sinks" ? "%d (limit %d)" : "%.3f ns (limit %.3f)"}] $figure $bound]
     if {$name eq "clock_pin_slew"} { append shown " at [lindex $worst_sink 1]" }
+    if {$name eq "clock_tree_slew"} { append shown " at [lindex $worst_tree 1]" }
   }
   if {$state eq "FAIL"} { incr missed }
   puts $report "$state $name $shown"

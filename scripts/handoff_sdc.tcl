@@ -99,6 +99,7 @@ set count 0
 for {set at [string first $from $text]} {$at >= 0} {set at [string first $from $text [expr {$at + 1}]]} { incr count }
 set text [string map [list $from "-reference_pin \[get_pins {$reference}\]"] $text]
 if {!$count} { error "write_sdc wrote no reference pin $picked" }
+if {![regexp {set_max_transition -clock_path 0\.5} $text]} { error "write_sdc wrote no clock-path transition limit" }
 
 set sdc [open $::env(HANDOFF_SDC) w]
 puts $sdc "# $mode mode of lemhi_roc, written by scripts/handoff_sdc.tcl from constraints/lemhi_roc/$mode.sdc"

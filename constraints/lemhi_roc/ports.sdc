@@ -8,6 +8,9 @@ if {![info exists ::block_views]} {
   set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 }
 set_load 0.010 [all_outputs]
+# Every pin of the clock tree, clock gates and the diodes on clock nets
+# included, is held to 0.5 ns in every mode.
+set_max_transition -clock_path 0.5 [get_clocks clk]
 # The SRAM views allow 0.04 ns at their inputs, which no cell meets. Their
 # pins are held to the kit's own 1.5 ns limit instead.
 set_max_transition 1.5 [current_design]

@@ -39,6 +39,8 @@ export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_lemhi_roc.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_lemhi_roc_balance.tcl
 export LEMHI_CLOCK_PADDING = 2
 export LEMHI_CAPTURE_PADDING = 2
+# the longest wire between buffers of a FIFO capture branch (um)
+export LEMHI_CAPTURE_SPAN = 300
 export LEMHI_RELAY_CAPTURE_PADDING = 1
 # the trunk's double-width rule stopped global routing (GRT-0183)
 export LEMHI_CLOCK_NDR = 0

@@ -160,18 +160,32 @@ set ::lemhi_padding_cells [clock_chain clk_core sky130_fd_sc_hd__clkbuf_4 $::env
   $tap_net $register_pins [expr {$root_x + 12.0}] [expr {$tap_y - 6.0}] $centre_x $centre_y]
 
 # The SRAM capture gates drive registers along two macros each, so their trees
-# are deeper than the rest and get chains of their own from the tap. The relay
+# are deeper than the rest and get chains of their own from the tap. The two
+# FIFO gates stand about 1,600 um apart, so each has its own chain, buffered
+# every LEMHI_CAPTURE_SPAN um along its length. A chain to their midpoint left
+# 1.07 ns of slew at the slow corner on the wire between them. The relay
 # buffer's gates stand at both ends of the die, so they are apart from the
 # FIFO's, and the tree builder takes their chain's net as well.
-lassign [centroid $fifo_capture_pins] capture_x capture_y
-set ::lemhi_capture_cells [clock_chain clk_capture sky130_fd_sc_hd__clkbuf_8 $::env(LEMHI_CAPTURE_PADDING) \
-  $tap_net $fifo_capture_pins [expr {$root_x - 12.0}] [expr {$tap_y - 6.0}] $capture_x $capture_y]
+set fifo_capture_pins [lsort -command {apply {{a b} {
+  expr {[lindex [centre [$a getBBox]] 0] < [lindex [centre [$b getBBox]] 0] ? -1 : 1}
+}}} $fifo_capture_pins]
+set ::lemhi_capture_chains {}
+foreach iterm $fifo_capture_pins side {west east} start_x [list [expr {$root_x - 12.0}] [expr {$root_x + 12.0}]] \
+    start_y [list [expr {$tap_y - 6.0}] [expr {$tap_y - 12.0}]] {
+  lassign [centre [$iterm getBBox]] capture_x capture_y
+  set length [expr {abs($capture_x - $start_x) + abs($capture_y - $start_y)}]
+  set count [expr {max($::env(LEMHI_CAPTURE_PADDING), int(ceil($length / $::env(LEMHI_CAPTURE_SPAN))))}]
+  set ::lemhi_capture_cells_$side [clock_chain clk_capture_$side sky130_fd_sc_hd__clkbuf_8 $count \
+    $tap_net [list $iterm] $start_x $start_y $capture_x $capture_y]
+  lappend ::lemhi_capture_chains [list ::lemhi_capture_cells_$side [[$iterm getInst] getName]]
+  puts [format "capture branch %s: %d buffers over %.0f um to %.1f %.1f" $side $count $length $capture_x $capture_y]
+}
 lassign [centroid $relay_capture_pins] relay_x relay_y
 set ::lemhi_relay_capture_cells [clock_chain clk_relay_capture sky130_fd_sc_hd__clkbuf_8 \
   $::env(LEMHI_RELAY_CAPTURE_PADDING) $tap_net $relay_capture_pins [expr {$root_x - 12.0}] [expr {$tap_y - 12.0}] \
   $relay_x $relay_y]
-puts [format "trunk of %d repeaters, padding to %.1f %.1f for %d clock pins, capture gates at %.1f %.1f and %.1f %.1f" \
-  $trunk_stages $centre_x $centre_y [llength $register_pins] $capture_x $capture_y $relay_x $relay_y]
+puts [format "trunk of %d repeaters, padding to %.1f %.1f for %d clock pins, relay capture gates at %.1f %.1f" \
+  $trunk_stages $centre_x $centre_y [llength $register_pins] $relay_x $relay_y]
 
 # The tree builder gets only the nets below the padding. Each gated clock is
 # listed too, or its registers hang on the gate unbuffered.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] clock_figures_lemhi_roc.tcl]
+source [file join [file dirname [info script]] clock_slew.tcl]
 
 set block [ord::get_db_block]
 set report $::env(REPORTS_DIR)/4_clock_tree.txt
@@ -131,6 +132,8 @@ foreach inst [$block getInsts] {
   puts [format "%s up %d levels, its registers %.3f ns after the free ones" [$inst getName] $levels $late]
 }
 
+repair_clock_slew
+
 # padding against the partitions' registers
 # A chain is a global list of buffer names, the last of which drives the
 # sinks. A stage is added or taken off at its end.
@@ -188,14 +191,17 @@ proc balance_chain {chain registers target stage} {
   }
 }
 
-# A whole stage is about 0.5 ns, so the last one is then sized for the rest.
+# A whole stage is about 0.5 ns, so the last one is then sized for the rest,
+# among the sizes that keep its net within the slew aim.
 proc trim_chain {chain registers target} {
   upvar #0 $chain cells
   set last [lindex $cells end]
+  set net [[[[ord::get_db_block] findInst $last] findITerm X] getNet]
   set best ""
   foreach size {1 2 4 8 16} {
     replace_cell $last sky130_fd_sc_hd__clkbuf_$size
-    estimate_parasitics -placement
+    update_clock_slews
+    if {$size < 16 && [lindex [clock_net_excess $net] 0] > 0} continue
     set error [expr {abs($target - [mean_arrival $registers])}]
     if {$best eq "" || $error < [lindex $best 1]} { set best [list $size $error] }
   }
@@ -215,19 +221,18 @@ set free_registers [tree_registers [$block findNet clk_core_net]]
 balance_chain ::lemhi_padding_cells $free_registers $target $stage
 trim_chain ::lemhi_padding_cells $free_registers $target
 
-set fifo_capture_registers {}
 set relay_capture_registers {}
 foreach inst [$block getInsts] {
-  if {![string match *u_capture_gate* [$inst getName]]} continue
-  set registers [tree_registers [[$inst findITerm GCLK] getNet]]
-  if {[string match u_router.* [$inst getName]]} {
-    lappend relay_capture_registers {*}$registers
-  } else {
-    lappend fifo_capture_registers {*}$registers
+  if {[string match u_router.*u_capture_gate* [$inst getName]]} {
+    lappend relay_capture_registers {*}[tree_registers [[$inst findITerm GCLK] getNet]]
   }
 }
-balance_chain ::lemhi_capture_cells $fifo_capture_registers $target $stage
-trim_chain ::lemhi_capture_cells $fifo_capture_registers $target
+foreach entry $::lemhi_capture_chains {
+  lassign $entry chain gate
+  set registers [tree_registers [[[$block findInst $gate] findITerm GCLK] getNet]]
+  balance_chain $chain $registers $target $stage
+  trim_chain $chain $registers $target
+}
 
 # The relay capture tree spans the die and extracts later than its estimate,
 # so it is aimed earlier by LEMHI_RELAY_CAPTURE_EARLY.
