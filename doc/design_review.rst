@@ -143,3 +143,46 @@ Second review
      - Minimum output delay of -1.5 ns on ``relay_tx`` and ``relay_rx_hold``, checked at the fast corner, with the 6.2 ns maximum kept
      - * signoff run, checks sdc and slack
        * ``make flat-timing`` (relay minimum at ff)
+
+
+Base revision review
+====================
+
+The plan for the base revision of release 2.0 (spare cells, clock-tree slew
+and the counter change in the sources) was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - DR-17
+     - A tree pin allowed twice the sinks' 0.26 ns at ss reaches 0.52 ns, over the 0.5 ns clock-path limit, so a tree built to that aim fails at ss in both modes
+     - serious
+     - The trees are built to 0.4 ns on inner nets and 0.3 ns at sinks at ss, below the 0.5 ns that every mode's SDC sets with ``set_max_transition -clock_path``
+     - * signoff run, check electrical
+       * ``make clock-report`` (every tree pin at ss, tt and ff in both modes), ``make targets-selftest``
+   * - DR-18
+     - The two FIFO capture gates stand about 1,600 um apart. A buffer beside each gate leaves the long wire on the net that feeds both, at about the same 1.07 ns at ss
+     - serious
+     - Each gate has a branch of its own from the clock tap, buffered along its length so that no net of it exceeds the build target
+     - ``make clock-report`` (capture branches at ss)
+   * - DR-19
+     - A 4 x 4 grid of 15-gate spare clusters gives 60 to 75 gates within 300 um of a grid square's centre but only 15 at a partition corner, so a change of ECO 1's size (85 gates) would not fit there
+     - serious
+     - Every register has at least 40 spare gates within 300 um and 90 within 600 um (Manhattan). The grid pitch follows from that rule, and the cluster mix from the cell types of ECO 1
+     - ``make spare-report`` (every register of both levels), ``make spare-selftest``
+   * - DR-20
+     - Most of a partition's flops sit behind the hit buffers' entry gates, so a spare flop hung on the nearest leaf is usually gated and would be clocked only when that entry is written. Shift mode opens every gate, so the scan simulation cannot show it
+     - serious
+     - Spare flop clock pins join the ungated clock before the tree is built
+     - ``make spare-report`` (no spare clock pin below a clock gate), ``make spare-selftest``
+   * - DR-21
+     - A later change that uses a spare flop outside every chain leaves a register that scan cannot load or observe, and stitching it in by metal adds a shift-mode hold path
+     - serious
+     - Spare flops are stitched into the nearest chain when the chains are built, with D tied
+     - ``make scan-sim-channel_group``, ``make scan-sim-lemhi_roc`` (spares counted), ``make spare-report``

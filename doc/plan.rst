@@ -374,12 +374,12 @@ script in three parts:
   2,176.2 (the middles of the outer partition gaps) and then of 325 um to a
   ``clkbuf_16`` beside each of the four partition clock pins at
   x = 551.2 + 650g. Every path is 975 um long through the same three buffers
-* padded chains from the same tap to the top's registers, to the FIFO's
-  capture gates and to the relay buffer's two capture gates. The tree builder
-  builds the trees below the register chain and below every clock gate. It
-  also buffers the relay chain's net, because the two relay gates stand at
-  opposite ends of the die. After the tree each chain is lengthened or
-  shortened until its registers arrive with the partitions' registers, and
+* padded chains from the same tap to the top's registers, to each of the two
+  FIFO capture gates and to the relay buffer's two capture gates. The tree
+  builder builds the trees below the register chain and below every clock
+  gate. It also buffers the relay chain's net, because the two relay gates
+  stand at opposite ends of the die. After the tree each chain is lengthened
+  or shortened until its registers arrive with the partitions' registers, and
   each SRAM ``clk0`` gets buffers in front of it until it does too
 
 At the outlines of RTL freeze the partition clock pins stand 695.52 um apart,
@@ -395,6 +395,28 @@ sink and at every other sink of its net. Clock gates are left in place,
 because the next step moves each late gate up the tree to set its level.
 Each lockup latch is placed next to the partition pin that feeds it (see
 Scan), so that a leaf of the core tree stands near it.
+
+The FIFO capture gates stand beside their banks, about 1,600 um apart and
+each about 1,300 um (Manhattan) from the tap. Each has a chain of its own,
+with a ``clkbuf_8`` at least every 300 um (``LEMHI_CAPTURE_SPAN``), so that no
+net of the branch is longer than that. Release 1.1 ran one chain to the
+midpoint of the two gates, whose last net was 1,600 um long with 31 antenna
+diodes and reached 1.07 ns at ss.
+
+Every mode's SDC at both levels sets ``set_max_transition -clock_path 0.5``.
+The trees are built to 0.4 ns on inner nets and 0.3 ns at the sinks at ss, so
+that extraction and the router's antenna diodes fit below the limit. After
+each tree (and at the top after the gates have been moved and before the
+chains are balanced), ``flow/scripts/clock_slew.tcl`` reads the slew of every
+tree pin on the placement estimate, 0.05 ns under extraction on the top's
+calibrated clock wires, and aims 0.05 ns below both figures. A net over its
+aim first gets a larger driver, and a net whose driver is already a
+``clkbuf_16`` has its loads split in two halves along their longer spread,
+each behind a ``clkbuf_16`` at its centroid. At the top the chain balancing
+that follows brings the mean of each tree's registers back to its target. The
+split adds a level to part of a tree, and the skew that this adds is measured
+by the clock report. The last stage of each chain is sized among the
+drive strengths that keep its net within the aim.
 
 .. list-table:: Insertion delay and skew at the slow corner, from the block pin
    :header-rows: 1

@@ -37,7 +37,9 @@ def main():
 
     partition_chains = {chain["in"]: chain for chain in read_chains(options.partition)}
     lines = [f"# written by scripts/handoff_chains.py from {options.top} and {options.partition}",
-             "# Lengths count scan flops. scan_lockup_N is the lockup latch of chain N, which adds no shift cycle."]
+             "# Lengths count scan flops, the spare flops (spare_*) included. scan_lockup_N is the lockup latch",
+             "# of chain N, which adds no shift cycle."]
+    spares = []
     for chain in read_chains(options.top):
         cells = []
         length = chain["length"]
@@ -51,8 +53,10 @@ def main():
             cells.append(f"scan_lockup_{chain['index']}")
             length += inner["length"]
         cells += chain["cells"]
+        spares.append(f"{chain['index']}: {sum(re.search(r'(^|/)spare_', cell) is not None for cell in cells)}")
         lines.append(f"chain {chain['index']} {chain['in']} {chain['out']} {length}")
         lines += [f"  {cell}" for cell in cells]
+    lines.insert(3, "# spare flops by chain: " + ", ".join(spares))
     Path(options.out).write_text("\n".join(lines) + "\n")
     print(f"{options.out}: {sum(line.startswith('chain ') for line in lines)} chains")
     return 0

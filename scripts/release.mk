@@ -121,3 +121,26 @@ handoff: $(TOP_FINAL) $(HANDOFF_PARTITION_DB) views
 handoff-selftest:
 	$(PYTHON_EXE) scripts/handoff_selftest.py --selftest $(HANDOFF_SELFTEST) $(HANDOFF_CHECK_ARGS) --views $(HANDOFF) \
 		--out $(HANDOFF_SELFTEST)/check
+
+# pins of both levels' hand-off LEF against an earlier release's, which
+# PINS_BEFORE names (a folder with lemhi_roc.lef and channel_group.lef)
+PINS_BEFORE ?=
+PINS_SELFTEST = build/pins_selftest
+.PHONY: pins-compare pins-selftest
+
+pins-compare:
+	@test -n "$(PINS_BEFORE)" || { echo "pins-compare: PINS_BEFORE names no folder"; exit 1; }
+	$(PYTHON) scripts/compare_pins.py $(PINS_BEFORE)/$(TOP).lef $(HANDOFF)/$(TOP).lef --macro $(TOP)
+	$(PYTHON) scripts/compare_pins.py $(PINS_BEFORE)/$(PARTITION).lef $(MACRO_DIR)/$(PARTITION).lef --macro $(PARTITION)
+
+# The comparison must fail on a copy with the clock pin 1 um taller.
+pins-selftest:
+	rm -rf $(PINS_SELFTEST)
+	mkdir -p $(PINS_SELFTEST)
+	awk '/^  PIN clk$$/ {pin = 1} pin && /^ *RECT / && !done {$$NF = $$(NF - 1) + 1 " ;"; $$(NF - 1) = ""; done = 1} {print}' \
+		$(HANDOFF)/$(TOP).lef > $(PINS_SELFTEST)/$(TOP).lef
+	! cmp -s $(HANDOFF)/$(TOP).lef $(PINS_SELFTEST)/$(TOP).lef
+	! $(PYTHON) scripts/compare_pins.py $(HANDOFF)/$(TOP).lef $(PINS_SELFTEST)/$(TOP).lef --macro $(TOP) \
+		> $(PINS_SELFTEST)/compare.log
+	grep -q '^FAIL $(TOP) pin clk:' $(PINS_SELFTEST)/compare.log
+	@echo "pins-selftest: the comparison fails on a clock pin 1 um taller"
