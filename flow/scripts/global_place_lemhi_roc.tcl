@@ -48,6 +48,8 @@ foreach inst [$block getInsts] {
 }
 puts "placed $moved SRAM capture registers beside their dout0 pins"
 
+source [file join [file dirname [info script]] spares.tcl]
+
 # scan chains of the top
 if {[info exists ::env(LEMHI_SCAN_TCL)] && $::env(LEMHI_SCAN_TCL) ne ""} {
   source $::env(LEMHI_SCAN_TCL)
