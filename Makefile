@@ -198,5 +198,6 @@ clean-flow:
 # own checks: simulations, flat timing, clock report and targets
 include scripts/sim.mk
 include scripts/signoff.mk
+include scripts/spares.mk
 include scripts/ci.mk
 include scripts/release.mk
