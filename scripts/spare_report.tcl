@@ -375,6 +375,26 @@ set status [catch {
   }
   lappend text ""
 
+  set clusters [dict create]
+  foreach inst [concat $gates $flops $ties] {
+    if {![regexp {^spare_(\d+)_} [$inst getName] -> cluster]} continue
+    lassign [centre $inst] x y
+    dict lappend clusters $cluster [list $x $y]
+  }
+  lappend text [format "%-8s %6s %8s %8s" cluster cells x y]
+  foreach cluster [lsort -integer [dict keys $clusters]] {
+    set places [dict get $clusters $cluster]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach place $places {
+      set sum_x [expr {$sum_x + [lindex $place 0]}]
+      set sum_y [expr {$sum_y + [lindex $place 1]}]
+    }
+    lappend text [format "%-8s %6d %8.1f %8.1f" $cluster [llength $places] \
+      [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+  }
+  lappend text ""
+
   set nears [lmap entry $coverage { lindex $entry 3 }]
   set fars [lmap entry $coverage { lindex $entry 4 }]
   lappend text "Coverage: free spare gates within 300 um and 600 um (Manhattan) of each register, 40 and 90 needed"
