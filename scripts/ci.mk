@@ -25,6 +25,9 @@ ci-function:
 			--out build/signoff/ci-$$level; \
 	done
 
+# the spare report and its self-test on the partition's global placement
+ci-spares: spare-report-ci spare-selftest-ci
+
 # The top's synthesis and floorplan need a view of the partition. Here it comes
 # from the partition's global placement with an ideal clock, good enough for
 # constraints and floorplan but not for timing.

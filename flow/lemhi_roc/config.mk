@@ -51,8 +51,9 @@ export LEMHI_CLOCK_WIRE_C = 1.724e-04
 export LEMHI_RELAY_CAPTURE_EARLY = 0.2
 # Flat timing put the partition registers 0.16 ns later behind their clock pin
 # than the views' clock tree paths, because of the slew at that pin, so the
-# tree aims at the midpoint of the views' paths (2.38 ns) plus that.
-export LEMHI_PARTITION_LATENCY = 2.54
+# tree aims at the midpoint of the slow view's paths plus that.
+export LEMHI_PARTITION_LATENCY =
+export LEMHI_PARTITION_LATENCY_OFFSET = 0.16
 export LEMHI_RELAY_HOLD_MARGIN = 0.15
 export LEMHI_RELAY_SETUP_MARGIN = 0.1
 

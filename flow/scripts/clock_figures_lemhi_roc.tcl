@@ -41,7 +41,7 @@ proc macro_clock_pins {masters pin_name} {
 }
 
 # register latency inside the partition, midway between the early and late
-# clock tree paths of its slow view, unless the flow gives one
+# clock tree paths of its slow view plus an offset, unless the flow gives one
 proc partition_latency {} {
   if {[info exists ::env(LEMHI_PARTITION_LATENCY)] && $::env(LEMHI_PARTITION_LATENCY) ne ""} {
     return $::env(LEMHI_PARTITION_LATENCY)
@@ -58,7 +58,8 @@ proc partition_latency {} {
     }
     lappend times $time
   }
-  mean $times
+  set offset [expr {[info exists ::env(LEMHI_PARTITION_LATENCY_OFFSET)] ? $::env(LEMHI_PARTITION_LATENCY_OFFSET) : 0.0}]
+  expr {[mean $times] + $offset}
 }
 
 proc hold_buffer_share {} {

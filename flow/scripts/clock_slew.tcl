@@ -66,6 +66,31 @@ proc load_centroid {iterms} {
 # A net over its aim first gets a larger driver. A net whose driver is at
 # its largest already, or is a gate or the port, has its loads split in two
 # halves along their longer spread, each behind a clkbuf_16 at its centroid.
+# The tree builder's buffers of one level (clkbuf_LEVEL_INDEX_ROOT) are split
+# together, so that every branch of that level gains the same stage.
+proc split_clock_net {net count} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  if {[llength $loads] < 2} { return 0 }
+  set xs [lmap iterm $loads { [[$iterm getInst] getBBox] xMin }]
+  set ys [lmap iterm $loads { [[$iterm getInst] getBBox] yMin }]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "xMin" : "yMin"}]
+  set loads [lsort -command [list apply {{axis a b} {
+    expr {[[[$a getInst] getBBox] $axis] - [[[$b getInst] getBBox] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $loads] / 2}]
+  set added 0
+  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+    set pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
+    set name clock_slew_[expr {$count + [incr added]}]
+    insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
+      -location [load_centroid $group] -buffer_name $name -net_name ${name}_net
+  }
+  return $added
+}
+
 proc repair_clock_slew {{rounds 8}} {
   set sizes {1 2 4 8 16}
   set count 0
@@ -76,8 +101,10 @@ proc repair_clock_slew {{rounds 8}} {
     set port [[ord::get_db_block] findBTerm clk]
     if {$port ne "NULL"} { lappend nets [list [$port getNet] ""] }
     set changed 0
+    set done [dict create]
     foreach entry $nets {
       lassign $entry net driver
+      if {[dict exists $done [$net getName]]} continue
       lassign [clock_net_excess $net] excess pin slew aim
       if {$excess <= 0} continue
       set master [expr {$driver eq "" ? "" : [[$driver getMaster] getName]}]
@@ -88,29 +115,31 @@ proc repair_clock_slew {{rounds 8}} {
         incr changed
         continue
       }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
+      set level [list $net]
+      set pattern {^clkbuf_(\d+)_\d+_(.+)$}
+      if {$driver ne "" && [regexp $pattern [$driver getName] -> depth root]} {
+        set level {}
+        foreach other $nets {
+          lassign $other other_net other_driver
+          if {$other_driver ne "" && [regexp $pattern [$other_driver getName] -> other_depth other_root]
+              && $other_depth == $depth && $other_root eq $root} {
+            lappend level $other_net
+          }
+        }
       }
-      if {[llength $loads] < 2} {
+      set split 0
+      foreach member $level {
+        set added [split_clock_net $member $count]
+        incr count $added
+        if {$added} { incr split }
+        dict set done [$member getName] 1
+      }
+      if {!$split} {
         puts [format "clock slew: %s %.3f ns (aim %.2f) on a single load, left" $pin $slew $aim]
         continue
       }
-      set xs [lmap iterm $loads { [[$iterm getInst] getBBox] xMin }]
-      set ys [lmap iterm $loads { [[$iterm getInst] getBBox] yMin }]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "xMin" : "yMin"}]
-      set loads [lsort -command [list apply {{axis a b} {
-        expr {[[[$a getInst] getBBox] $axis] - [[[$b getInst] getBBox] $axis]}
-      }} $axis] $loads]
-      set half [expr {[llength $loads] / 2}]
-      foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
-        set pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
-        set name clock_slew_[incr count]
-        insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
-          -location [load_centroid $group] -buffer_name $name -net_name ${name}_net
-      }
-      puts [format "clock slew: %s %.3f ns (aim %.2f), %d loads of %s split behind two buffers" \
-        $pin $slew $aim [llength $loads] [$net getName]]
+      puts [format "clock slew: %s %.3f ns (aim %.2f), %d nets of its level split behind two buffers each" \
+        $pin $slew $aim $split]
       incr changed
     }
     if {!$changed} break

@@ -166,6 +166,18 @@ set ::lemhi_padding_cells [clock_chain clk_core sky130_fd_sc_hd__clkbuf_4 $::env
 # 1.07 ns of slew at the slow corner on the wire between them. The relay
 # buffer's gates stand at both ends of the die, so they are apart from the
 # FIFO's, and the tree builder takes their chain's net as well.
+# The tree builder would move each gate to the middle of its registers after
+# its branch was built, so the gates go there first and are held once legal.
+foreach iterm $fifo_capture_pins {
+  set gate [$iterm getInst]
+  set loads {}
+  foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$load isInputSignal]} { lappend loads $load }
+  }
+  lassign [centroid $loads] x y
+  $gate setLocation [ord::microns_to_dbu [expr {$x - [microns [[$gate getMaster] getWidth]] / 2}]] [ord::microns_to_dbu $y]
+  $gate setPlacementStatus PLACED
+}
 set fifo_capture_pins [lsort -command {apply {{a b} {
   expr {[lindex [centre [$a getBBox]] 0] < [lindex [centre [$b getBBox]] 0] ? -1 : 1}
 }}} $fifo_capture_pins]
@@ -195,3 +207,6 @@ foreach gate $gates { lappend tree_nets [[[$gate findITerm GCLK] getNet] getName
 # and a Tcl list would brace the escaped names.
 set ::env(CTS_ARGS) [list -clk_nets [join $tree_nets " "] -sink_clustering_enable -apply_ndr none \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}]
+
+detailed_placement
+foreach iterm $fifo_capture_pins { [$iterm getInst] setPlacementStatus FIRM }
