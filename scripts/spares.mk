@@ -1,4 +1,4 @@
-# spare cells of both levels: counts, coverage, clock, chains and ties
+# spare cells of both levels
 SPARE_DIR ?= build/spares
 SPARE_PARTITION_DB ?= $(ECO_RESULTS)/6_final.odb
 SPARE_TOP_DB ?= $(TOP_ECO_RESULTS)/6_final.odb
