@@ -302,8 +302,7 @@ Views
 
 ``make handoff`` writes the views of one routed top to a hand-off folder and then checks them. The folder is
 emptied first, so that it never holds a view of another database. The inputs are make variables, and their
-defaults give the hand-off of release 1.0. ``make signoff`` hands off release 1.1, the ECO's top, by setting
-``TOP_FINAL``, ``FLAT_TOP_SIGNOFF=lemhi_roc_eco1`` and the ECO's flat-timing folder:
+defaults give the hand-off of the released top, which ``make signoff`` writes:
 
 .. list-table::
    :header-rows: 1
@@ -331,8 +330,8 @@ defaults give the hand-off of release 1.0. ``make signoff`` hands off release 1.
      - Chain files that the flow wrote
 
 Another top is handed off with one call, for example
-``make handoff TOP_FINAL=build/lemhi_roc/results/sky130hd/lemhi_roc/eco1/6_final.odb HANDOFF=build/handoff_eco1
-HANDOFF_SIGNOFF=build/signoff/lemhi_roc_eco1 HANDOFF_FLAT=<its flat-timing run>``. The flat-timing run must exist
+``make handoff TOP_FINAL=<its routed database> HANDOFF=build/handoff_other
+HANDOFF_SIGNOFF=<its sign-off folder> HANDOFF_FLAT=<its flat-timing run>``. The flat-timing run must exist
 beforehand, because ``make handoff`` only reads it. ``HANDOFF_THREADS`` sets the threads of every session.
 
 Liberty

@@ -742,73 +742,39 @@ therefore ends the chain. The flat timing sessions are stamped on the content
 of their scripts and SDC in the same way. The ORFS steps of one stage always
 run in order, also under ``make -j``.
 
-``make handoff`` writes the block's views from a routed top, in release 1.1
-the database of ECO 1. The block has a Liberty view for each mode and corner,
-and the partitions enter each through views of their own in the same mode,
-written one corner a session. The flow's partition views leave ``scan_mode``
-free so that they serve both modes, and through them the scan-mode reset
-bypass would lengthen the block's functional ``rst_n`` timing. The hand-off
-also holds both levels' netlists and parasitics, a self-contained SDC for each
-mode and the chain file. The integration notes, section Views, list the files
-and their checks.
+``make handoff`` writes the block's views from the routed top. The block has a
+Liberty view for each mode and corner, and the partitions enter each through
+views of their own in the same mode, written one corner a session. The flow's
+partition views leave ``scan_mode`` free so that they serve both modes, and
+through them the scan-mode reset bypass would lengthen the block's functional
+``rst_n`` timing. The hand-off also holds both levels' netlists and
+parasitics, a self-contained SDC for each mode and the chain file. The
+integration notes, section Views, list the files and their checks.
 
 
-Functional ECO
-==============
+HIT_WRITES counter
+==================
 
-Release 1.1 makes HIT_WRITES count modulo 2\ :sup:`16` (interface
-specification, "Registers wider than a byte") by an ECO on the routed top of
-release 1.0. The RTL, constraints and flow scripts of release 1.0 stay as they
-are, so ``make`` still rebuilds its databases, and the partition is not
-touched. The RTL, model, bench and test changes are one patch,
-``eco/hit_writes_wrap.patch``, which ``make eco1-source`` applies to a copy of
-``rtl/``, ``tb/``, ``model/`` and ``tests/`` under ``build/eco1/src/``. The copy
-is synthesized with the top's settings (``make eco1-synth``), from inside the
-copy so that the netlist names its sources as the base's netlist does.
-
-The base has no spare cells, so a metal-only change is not possible, and the
-change takes new cells in free sites. ``make eco1`` runs
-``flow/scripts/function_eco.tcl`` on the top's ECO database of release 1.0:
-
-#. ``flow/scripts/function_patch.py`` proves the base's synthesized netlist
-   against the new one in Yosys (``equiv_simple``, every other net matched by
-   name). The register inputs that it cannot prove equal are the ones whose
-   function changed, the D inputs of the 16 HIT_WRITES flops.
-#. Their fan-in cones are copied from the new netlist into the routed
-   netlist. A routed gate of the same function on the same inputs is used
-   instead of a copy. The flops are connected to the copies, and the logic that
-   fed only their old inputs is removed, with the antenna diodes on its nets.
-#. New cells start at the centroid of the cells that they connect to and are
-   legalized with every cell of the base locked, so no cell of the base moves.
-#. The copied gates keep the synthesized netlist's sizes and have no buffers.
-   Where timing on placement estimates shows a miss, ``repair_design`` and
-   ``repair_timing`` run with every cell and net of the base held
-   (``dont_touch``), so only the new logic is sized and buffered.
-#. The nets whose pins changed are routed again, antennas are repaired, and
-   fill is placed anew. The clock tree, the pins and the outline stay.
-
-``signoff/lemhi_roc_eco1.toml`` signs the ECO off with the same locked limits
-and the same settings as the top (``signoff/lemhi_roc.common.toml``). It names
-the patched copy's design description and the new synthesized netlist, and its
-``[frozen]`` table, started on the release 1.0 database, keeps the ports, the
-clock tree, the placement, the pins, their order and the outline. The removed
-cells are listed there by name. Its goals bound the cells added, removed and
-moved and the nets routed again.
+HIT_WRITES counts modulo 2\ :sup:`16` from release 1.1 on, and the other
+counters saturate (interface specification, "Registers wider than a byte").
+Release 1.1 made the change by an ECO on the routed top of release 1.0, whose
+record is in ``runs/eco1.rst``. From release 2.0 the change is in the RTL,
+the model and the benches, and both levels are built from them.
 
 The wrap needs about 4.3 million cycles, because the FIFO drains at one
 packet a frame once it is full, and the sign-off bench runs in 40 seconds. The
 wrap therefore has a run of its own, ``+test=hit_writes_wrap`` of the top
-bench, built as the sign-off bench is built (``make eco1-wrap-test``, about six
+bench, built as the sign-off bench is built (``make wrap-test``, about six
 minutes). It sends frames with a parity error into port 3 from the start,
 keeps the FIFO full, reads HIT_WRITES 40 writes before and after the wrap, and
-reads RX_ERR of port 3 at 0xFFFF twice. ``make eco1-wrap-selftest`` runs it on
-release 1.0's ``config_unit`` and requires it to fail on HIT_WRITES. A unit
-bench of ``config_unit`` (``tb/counter_tb.sv``, ``make eco1-counter-test``)
-takes every counter to 0xFFFF and past it in a fraction of a second, and
-``make eco1-counter-selftest`` shows it failing on a saturating HIT_WRITES and
-on a wrapping RELAY_DROP. The ECO's sign-off plants a saturating HIT_WRITES in
-the copy as a fault twice and requires the unit bench and the wrap run to fail
-on it.
+reads RX_ERR of port 3 at 0xFFFF twice. ``make wrap-selftest`` runs it on a
+copy whose HIT_WRITES saturates and requires it to fail on HIT_WRITES. A unit
+bench of ``config_unit`` (``tb/counter_tb.sv``, ``make counter-test``) takes
+every counter to 0xFFFF and past it in a fraction of a second, and ``make
+counter-selftest`` shows it failing on a saturating HIT_WRITES and on a
+wrapping RELAY_DROP. The top's sign-off plants a saturating HIT_WRITES as a
+fault and requires the unit bench to fail on it. Both runs and both
+self-tests are part of ``make signoff``.
 
 Hold closure
 ============
