@@ -134,6 +134,18 @@ foreach inst [$block getInsts] {
   if {$scan_enable ne "NULL" && [$scan_enable getNet] ne "NULL"} { lappend scan_flops $inst }
 }
 
+# registers on the ungated clock
+# A cluster gets its flops only where a register already on the ungated clock
+# lies within 300 um. Flops at the ends of the top's band stretched its
+# register tree from 0.45 to 0.76 ns of spread at ss.
+set free_sinks {}
+foreach iterm [$clock getITerms] {
+  set sink [$iterm getInst]
+  set master [$sink getMaster]
+  if {[$master isBlock] || ![$master isSequential] || [$master findMTerm GCLK] ne "NULL"} continue
+  lappend free_sinks [cell_centre $sink]
+}
+
 proc short_name {master} {
   regsub {^sky130_fd_sc_hd__} [$master getName] {} name
   regsub {_\d+$} $name {} name
@@ -144,6 +156,7 @@ proc short_name {master} {
 # point, so that legalization moves them little.
 set cluster 0
 set created 0
+set flop_count 0
 set held_cells {}
 set held_nets {}
 foreach site $sites {
@@ -178,8 +191,16 @@ foreach site $sites {
   }
   set scan_enable [[$nearest findITerm SCE] getNet]
 
+  set reach 0
+  foreach sink $free_sinks {
+    lassign $sink x y
+    if {abs($x - $site_x) + abs($y - $site_y) <= 300.0} {
+      set reach 1
+      break
+    }
+  }
   set flops {}
-  for {set index 0} {$index < $flops_per_cluster} {incr index} {
+  for {set index 0} {$reach && $index < $flops_per_cluster} {incr index} {
     set inst [odb::dbInst_create $block $flop_master ${prefix}_[short_name $flop_master]_$index]
     [$inst findITerm CLK] connect $clock
     [$inst findITerm SCE] connect $scan_enable
@@ -187,6 +208,7 @@ foreach site $sites {
     [$inst findITerm Q] connect [odb::dbNet_create $block [$inst getName]_q]
     lappend members $inst
     lappend flops $inst
+    incr flop_count
   }
 
   # tie cells, each net at most tie_fanout loads
@@ -257,5 +279,5 @@ global_connect
 foreach inst $held_cells { $inst setDoNotTouch 1 }
 foreach net $held_nets { $net setDoNotTouch 1 }
 
-puts [format "spares: %d clusters, %d cells, grid %.1f x %.1f um, %d registers" \
-  $cluster $created $pitch_x $pitch_y [llength $registers]]
+puts [format "spares: %d clusters, %d cells, %d flops, grid %.1f x %.1f um, %d registers" \
+  $cluster $created $flop_count $pitch_x $pitch_y [llength $registers]]
