@@ -181,6 +181,19 @@ build/$(1)/placed.png: $(call results,$(1))/3_place.odb \
 endef
 $(foreach level,$(LEVELS),$(eval $(call picture,$(level))))
 
+# the spare clusters (magenta) over each level's routed placement
+.PHONY: spare-pictures
+spare-pictures: build/$(PARTITION)/spares.png build/$(TOP)/spares.png
+
+define spare_picture
+build/$(1)/spares.png: $(2) $(call content,flow/scripts/save_picture.tcl flow/scripts/placement_picture.py)
+	PICTURE_DB=$$< PICTURE_SHAPES=$$(@D)/spares_shapes.txt openroad -exit -no_init \
+		flow/scripts/save_picture.tcl > $$(@D)/spares_picture.log 2>&1
+	$(PYTHON_EXE) flow/scripts/placement_picture.py $$(@D)/spares_shapes.txt $$@
+endef
+$(eval $(call spare_picture,$(PARTITION),$(ECO_RESULTS)/6_final.odb))
+$(eval $(call spare_picture,$(TOP),$(TOP_ECO_RESULTS)/6_final.odb))
+
 # the partition through global placement, then its constraints and floorplan
 CI_DB = $(call results,$(PARTITION))/3_3_place_gp.odb
 ci-flow: $(CI_DB)

@@ -13,6 +13,8 @@ foreach inst [$block getInsts] {
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } elseif {[string match *tapvpwrvgnd* $name] || [string match *fill* $name]} {
     continue
   } elseif {[string match *dlclkp* $name]} {
