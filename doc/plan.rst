@@ -752,6 +752,84 @@ parasitics, a self-contained SDC for each mode and the chain file. The
 integration notes, section Views, list the files and their checks.
 
 
+Spare cells
+===========
+
+Both levels carry spare cells, so that a later functional change can be made
+in metal only. ``flow/scripts/spares.tcl`` places them after global
+placement, ahead of the scan stitch, in clusters on a regular grid. A cluster
+holds 20 gates, two ``sdfrtp_1`` reset scan flops and three ``conb_1`` tie
+cells. Every gate input is tied through a tie cell, with at most eight loads
+on a tie net, and every gate output is left open. Gates, tie cells and tie
+nets are ``dont_touch``. The flops are not, because the tree builder stops on
+a ``dont_touch`` sink.
+
+.. list-table:: Cluster
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - ``nor2_1``
+     - 6
+   * - ``inv_1``, ``inv_2``
+     - 2, 1
+   * - ``nand2_1``
+     - 3
+   * - ``buf_2``, ``and2_1``, ``or2_1``, ``xor2_1``, ``xnor2_1``, ``mux2_1``, ``a21oi_1``, ``o21ai_1``
+     - 1 each
+   * - ``sdfrtp_1``
+     - 2
+   * - ``conb_1``
+     - 3
+
+The mix follows ECO 1, the change that a spare set must hold. Its 85 gates,
+counted into two-input families, were nor2 43, inv 16, nand2 16, o21ai 5,
+a21oi 3, or2 1 and xor2 1. A cluster has one of each of the eleven types and
+nine more by that weight.
+
+Every register of a level must have at least 40 spare gates within 300 um and
+90 within 600 um (Manhattan, cell centre to cell centre), which is the size of
+ECO 1 beside the configuration unit. With 20-gate clusters a register
+therefore needs two clusters within 300 um and five within 600 um. On a
+square grid of pitch p set e in from the core edge, two places bind. An edge
+point halfway between two clusters sees two of them at e + p/2, and a core
+corner sees one cluster at 2e and the next two at 2e + p. In the 654.6 um core
+of the partition a 3 x 3 grid puts the corner's second cluster beyond 300 um.
+A 4 x 4 grid with e = 40 um has p = 191.5 um, and a corner then sees clusters
+at 80 and 272 um. That gives 16 clusters and 400 cells, 2.2% of the
+partition's cells.
+
+At the top the registers fill a band from x = 166 to 2,927 um, most of them
+along its two long edges: the FIFO capture registers at y = 445 um and the
+relay capture, collector and lockup latches at y = 905 to 960 um. A grid of
+170 x 360 um, 85 um and 135 um in from the core corner, puts its rows at
+y = 160, 520 and 880 um, along those edges. 170 um is the coarsest pitch that
+gives every register two clusters within 270 um and five within 570 um,
+which leaves 30 um for legalization. Only grid points that are the nearest
+point of some register are used (36 of 90), and a point inside a macro, its
+halo or a blockage moves to the nearest free place. The top's spares come to
+about 5.5% of its cells, not the 3% of the plan, because the rule forbids
+fewer. Five top registers lie more than 1,200 um from each other, so each
+needs 90 gates of its own, 450 gates in all before flops and tie cells.
+
+Each spare flop has its clock pin on the level's ungated clock net before the
+tree is built, so it is a sink of the ungated tree and never lies below a
+clock gate. Its D input is tied low and its reset tied inactive, and the
+scan stitch takes it into the nearest chain, so that a change that uses it
+rewires only D and Q. At the top a cluster gets its flops only where a
+register on the ungated clock already lies within 300 um, because spare flops
+at the ends of the logic band stretched the top's register tree from 0.45 to
+0.76 ns of spread at ss. The top therefore has 44 spare flops in 22 of its 36
+clusters, and the partition all 32.
+
+``make spare-report`` reads each level's routed database and lists the spare
+cells by type and by cluster, the spare gates within 300 and 600 um of every
+register, and each spare flop's clock path up to the ``clk`` pin and its
+chain and position. It fails on a register short of the rule, a spare flop
+below a clock gate or outside every chain, a spare input that is not on a tie
+net and a spare cell off its supplies. ``make spare-selftest`` plants each of
+these faults once and requires the report to fail on it alone.
+
 HIT_WRITES counter
 ==================
 
