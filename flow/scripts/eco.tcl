@@ -82,12 +82,36 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
-detailed_route -verbose 0 \
-  -output_drc $::env(ECO_DIR)/eco_route_drc.rpt
+# The router can stop on a pin of an untouched cell that it finds no access
+# to (DRT-1231), whose name only its log gives. The nets of that cell lose
+# their wires too, and routing starts again.
+proc route_eco {block} {
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -verbose 0 -output_drc $::env(ECO_DIR)/eco_route_drc.rpt} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} return
+    if {$attempt >= 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $log -> owner]} {
+      error $message
+    }
+    set inst [$block findInst $owner]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $owner]] }
+    if {$inst eq "NULL"} { error "eco: no instance $owner after $message" }
+    global_route -start_incremental
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+      puts "eco: [$net getName] routed again for the pin access of [$inst getName]"
+    }
+    global_route -end_incremental
+  }
+}
+
+route_eco $block
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
-  detailed_route -verbose 0 \
-    -output_drc $::env(ECO_DIR)/eco_route_drc.rpt
+  route_eco $block
 }
 
 # fill and supplies; the padding served only the legalizer
