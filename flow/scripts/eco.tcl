@@ -108,9 +108,13 @@ proc route_eco {block} {
   }
 }
 
+# Rerouted nets can break antenna rules again. The top repairs them with a
+# margin (ECO_ANTENNA_MARGIN), since without one each round left a third of
+# them for the next.
+set antenna_margin [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : 0}]
 route_eco $block
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas
+for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
+  repair_antennas -ratio_margin $antenna_margin
   route_eco $block
 }
 
