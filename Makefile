@@ -121,6 +121,18 @@ $(MACRO_DIR)/$(PARTITION).lef: $(MACRO_DIR)/$(PARTITION)_slow.lib
 views: $(PARTITION_VIEWS) $(SRAM_VIEWS)
 
 # repairs on the routed levels, each as a flow variant of its own
+# An ECO that ends with status 3 has listed a cell whose pin the router could
+# not reach, and runs again from the start with that cell's nets unrouted.
+# $(1) results folder, $(2) log, $(3) command
+define eco_runs
+rm -f $(1)/reroute_cells.txt; \
+	for attempt in 1 2 3 4 5; do \
+		$(3) > $(2) 2>&1; status=$$?; \
+		test $$status -eq 3 || break; \
+		cp $(2) $(2).$$attempt; \
+	done; \
+	test $$status -eq 0 || { tail -n 20 $(2); exit 1; }
+endef
 eco-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 eco-$(TOP): $(TOP_ECO_RESULTS)/6_final.odb
 
@@ -139,9 +151,10 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: build/$(PARTITION)/stam
 			FLOW_HOME=$(FLOW_HOME) openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/report_channel_group.tcl \
 			> build/$(PARTITION)/report_route_$$corner.log 2>&1; \
 	done
-	ECO_DB=$(call results,$(PARTITION))/6_final.odb ECO_DIR=$(ECO_RESULTS) LEMHI_SDC=constraints/$(PARTITION)/flow.sdc \
+	$(call eco_runs,$(ECO_RESULTS),build/$(PARTITION)/eco.log,\
+		ECO_DB=$(call results,$(PARTITION))/6_final.odb ECO_DIR=$(ECO_RESULTS) LEMHI_SDC=constraints/$(PARTITION)/flow.sdc \
 		FLOW_HOME=$(FLOW_HOME) $(PARTITION_ECO) \
-		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco.tcl > build/$(PARTITION)/eco.log 2>&1
+		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco.tcl)
 	$(call orfs,$(PARTITION)) FLOW_VARIANT=eco do-6_report do-gds
 
 # The top's ECO mends the slew and load that routing and the antenna diodes
@@ -159,10 +172,11 @@ $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: build/$(TOP)/st
 		EXTRACT_CORNER=$$corner EXTRACT_DB=$(call results,$(TOP))/6_final.odb openroad -exit -no_init -threads $(NUM_CORES) \
 			flow/scripts/extract_level.tcl > build/$(TOP)/extract_$$corner.log 2>&1 || exit 1; \
 	done
-	ECO_DB=$(call results,$(TOP))/6_final.odb ECO_DIR=$(TOP_ECO_RESULTS) LEMHI_SDC=constraints/$(TOP)/flow.sdc \
+	$(call eco_runs,$(TOP_ECO_RESULTS),build/$(TOP)/eco.log,\
+		ECO_DB=$(call results,$(TOP))/6_final.odb ECO_DIR=$(TOP_ECO_RESULTS) LEMHI_SDC=constraints/$(TOP)/flow.sdc \
 		FLOW_HOME=$(FLOW_HOME) $(TOP_ECO) ECO_SLOW_LIBS="$(abspath $(MACRO_DIR)/$(PARTITION)_slow.lib $(SRAM_LIBS))" \
 		ECO_FAST_LIBS="$(abspath $(MACRO_DIR)/$(PARTITION)_fast.lib $(SRAM_LIBS))" \
-		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco.tcl > build/$(TOP)/eco.log 2>&1
+		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco.tcl)
 	$(call orfs,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
 
 # layout pictures of the placed levels and the routed partition

@@ -74,6 +74,21 @@ foreach inst [$block getInsts] {
 foreach name [expr {[info exists ::env(ECO_REROUTE_NETS)] ? $::env(ECO_REROUTE_NETS) : ""}] {
   dict set touched $name [$block findNet $name]
 }
+
+# cells whose pins an earlier run of this ECO found no access to (DRT-1231)
+set reroute_cells $::env(ECO_DIR)/reroute_cells.txt
+if {[file exists $reroute_cells]} {
+  set stream [open $reroute_cells]
+  foreach name [split [string trim [read $stream]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name in $reroute_cells" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] $net }
+    }
+  }
+  close $stream
+}
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -83,39 +98,32 @@ puts "eco: [dict size $touched] nets routed again"
 global_route -end_incremental
 
 # The router can stop on a pin of an untouched cell that it finds no access
-# to (DRT-1231), whose name only its log gives. The nets of that cell lose
-# their wires too, and routing starts again.
-proc route_eco {block} {
-  for {set attempt 0} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -verbose 0 -output_drc $::env(ECO_DIR)/eco_route_drc.rpt} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} return
-    if {$attempt >= 4 || ![regexp {Pin (\S+)/\S+ does not have access point} $log -> owner]} {
-      error $message
-    }
-    set inst [$block findInst $owner]
-    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $owner]] }
-    if {$inst eq "NULL"} { error "eco: no instance $owner after $message" }
-    global_route -start_incremental
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-      puts "eco: [$net getName] routed again for the pin access of [$inst getName]"
-    }
-    global_route -end_incremental
+# to (DRT-1231), whose name only its log gives. Routing again in the same
+# session left a third of the rerouted nets over the antenna rule, so the
+# cell is listed and the ECO ends with status 3. The make rule then runs it
+# again from the start, with the nets of every listed cell unrouted.
+proc route_eco {reroute_cells} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -verbose 0 -output_drc $::env(ECO_DIR)/eco_route_drc.rpt} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} return
+  if {![regexp {Pin (\S+)/\S+ does not have access point} $log -> owner]} {
+    error $message
   }
+  set stream [open $reroute_cells a]
+  puts $stream $owner
+  close $stream
+  puts "eco: no access to a pin of $owner, which is routed again in a new run"
+  exit 3
 }
 
 # Rerouted nets can break antenna rules again. The top repairs them with a
-# margin (ECO_ANTENNA_MARGIN), since without one each round left a third of
-# them for the next.
+# margin (ECO_ANTENNA_MARGIN).
 set antenna_margin [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : 0}]
-route_eco $block
+route_eco $reroute_cells
 for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
   repair_antennas -ratio_margin $antenna_margin
-  route_eco $block
+  route_eco $reroute_cells
 }
 
 # fill and supplies; the padding served only the legalizer
