@@ -729,9 +729,19 @@ Both ECOs run one script. It reads the parasitics extracted from the routed
 database at ss and ff, repairs slew and load with a 10% margin, then setup and
 hold against the level's SDC. Only new and resized cells are placed again, the
 nets that they touch are routed again, and antennas are repaired where
-OpenROAD's antenna check finds them, in at most three rounds. The partition's
-ECO also applies the partition's own edits and routes ``rst_n`` and
-``ts[26]`` again, because their first route closed a met3 loop.
+OpenROAD's antenna check finds them, in at most six rounds. The top repairs
+them with a 30% ratio margin. The partition's ECO also applies the
+partition's own edits and routes ``rst_n`` and ``ts[26]`` again, because their
+first route closed a met3 loop.
+
+On the top of release 2.0 the router's incremental run stopped on a flop's
+reset pin that it found no access to (DRT-1231), although nothing near it had
+changed and a full run had routed it. Routing again in the same session, with
+that flop's nets unrouted, finished but left 30 nets over the antenna rule, and
+three rounds of repair still left three. The ECO therefore lists such a cell
+and ends with status 3, and the make rule runs it again from the start with the
+nets of every listed cell unrouted, at most five times. In a new session the
+same nets route with no antenna violation of their own.
 
 ``make`` reruns a stage, an ECO or a set of views only when the content of its
 inputs changes. A stage's stamp (in ``build/LEVEL/stamps/``) lists the settings
