@@ -23,7 +23,9 @@ signoff-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 signoff-$(TOP): $(TOP_FINAL) signoff-$(PARTITION)
 	signoff run -j $(NUM_CORES) signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
-signoff-release: $(TOP_FINAL) signoff-$(PARTITION)
+# The release run's record check reads runs/signoff.csv, which the top's own
+# run renews under SIGNOFF_ARGS=--record, so it waits for that run.
+signoff-release: $(TOP_FINAL) signoff-$(TOP)
 	signoff run -j $(NUM_CORES) signoff/$(TOP).toml --release --out $(SIGNOFF_DIR)/release-$(TOP)
 
 # The counters' unit bench and the top bench's run across the HIT_WRITES
