@@ -8,10 +8,11 @@ SIGNOFF_ARGS ?=
 
 # Every step runs even when one before it fails, so that one pass lists every
 # miss, and the target fails if any step did. The simulations need only the
-# netlists, so they run beside the levels' sign-off under make -j.
+# netlists, so they run beside the levels' sign-off under make -j, and the
+# release run of the top beside the checks.
 signoff:
-	$(MAKE) -k signoff-levels signoff-simulations; levels=$$?; \
-	$(MAKE) -k signoff-checks; checks=$$?; \
+	$(MAKE) -k signoff-$(PARTITION) signoff-$(TOP) signoff-simulations; levels=$$?; \
+	$(MAKE) -k signoff-release signoff-checks; checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0
 
 signoff-levels: signoff-$(PARTITION) signoff-$(TOP) signoff-release
