@@ -159,7 +159,7 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: build/$(PARTITION)/stam
 
 # The top's ECO mends the slew and load that routing and the antenna diodes
 # added on the long SRAM nets, and what timing it finds short.
-TOP_ECO = ECO_TOP_LAYER=met5 ECO_ANTENNA_MARGIN=30
+TOP_ECO = ECO_TOP_LAYER=met5
 TOP_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/extract_level.tcl constraints/$(TOP)/flow.sdc
 
 build/$(TOP)/stamps/eco: FORCE $(call results,$(TOP))/6_final.odb $(MACRO_DIR)/$(PARTITION)_slow.lib \
