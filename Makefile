@@ -159,8 +159,8 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: build/$(PARTITION)/stam
 
 # The top's ECO mends the slew and load that routing and the antenna diodes
 # added on the long SRAM nets, and what timing it finds short.
-TOP_ECO = ECO_TOP_LAYER=met5
-TOP_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/extract_level.tcl constraints/$(TOP)/flow.sdc
+TOP_ECO = ECO_TOP_LAYER=met5 ECO_EDITS_TCL=flow/scripts/eco_lemhi_roc.tcl
+TOP_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_lemhi_roc.tcl flow/scripts/extract_level.tcl constraints/$(TOP)/flow.sdc
 
 build/$(TOP)/stamps/eco: FORCE $(call results,$(TOP))/6_final.odb $(MACRO_DIR)/$(PARTITION)_slow.lib \
 		$(MACRO_DIR)/$(PARTITION)_fast.lib $(SRAM_LIBS)

@@ -1,0 +1,43 @@
+# A macro input whose wire breaks the antenna rule gets a buffer just outside
+# the macro edge beside its pin, so that only the buffer's short wire reaches
+# the pin. Diodes did not mend such a net: net6269, an SRAM data input on met5,
+# stayed over the rule with 45 diodes beside the pin and 11 more each round.
+set report $::env(ECO_DIR)/antennas_routed.rpt
+check_antennas -report_file $report
+set stream [open $report]
+set net_name ""
+set loads {}
+foreach line [split [read $stream] \n] {
+  if {[regexp {^Net: (\S+)} $line -> net_name]} continue
+  if {$net_name ne "" && [regexp {^\s+Pin: +(\S+)/([^/\s]+) } $line -> inst_name pin_name]} {
+    set inst [$block findInst $inst_name]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} { lappend loads [list $net_name $inst $pin_name] }
+  }
+}
+close $stream
+
+set count 0
+foreach entry [lsort -unique $loads] {
+  lassign $entry net_name inst pin_name
+  set iterm [$inst findITerm $pin_name]
+  set pin_box [$iterm getBBox]
+  set macro [$inst getBBox]
+  set x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+  set y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+  set edges [list \
+    [expr {$y - [ord::dbu_to_microns [$macro yMin]]}] [list $x [expr {[ord::dbu_to_microns [$macro yMin]] - 4.0}]] \
+    [expr {[ord::dbu_to_microns [$macro yMax]] - $y}] [list $x [expr {[ord::dbu_to_microns [$macro yMax]] + 2.0}]] \
+    [expr {$x - [ord::dbu_to_microns [$macro xMin]]}] [list [expr {[ord::dbu_to_microns [$macro xMin]] - 6.0}] $y] \
+    [expr {[ord::dbu_to_microns [$macro xMax]] - $x}] [list [expr {[ord::dbu_to_microns [$macro xMax]] + 2.0}] $y]]
+  set location [lindex [lsort -real -stride 2 -index 0 $edges] 1]
+  set load ""
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[get_property $pin lib_pin_name] eq $pin_name} { set load $pin }
+  }
+  if {$load eq ""} { error "eco: no pin $pin_name on [$inst getName]" }
+  insert_buffer -net [get_nets [[$iterm getNet] getName]] -load_pins $load -buffer_cell sky130_fd_sc_hd__buf_4 \
+    -location $location -buffer_name antenna_buffer -net_name antenna_buffer_net
+  puts [format "eco: %s/%s on %s buffered at %.1f %.1f for its antenna ratio" [$inst getName] $pin_name $net_name {*}$location]
+  incr count
+}
+puts "eco: $count macro inputs buffered for their antennas"
