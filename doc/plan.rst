@@ -729,8 +729,8 @@ Both ECOs run one script. It reads the parasitics extracted from the routed
 database at ss and ff, repairs slew and load with a 10% margin, then setup and
 hold against the level's SDC. Only new and resized cells are placed again, the
 nets that they touch are routed again, and antennas are repaired where
-OpenROAD's antenna check finds them, in at most six rounds. The top repairs
-them with a 30% ratio margin. The partition's ECO also applies the
+OpenROAD's antenna check finds them, in at most six rounds. The partition's
+ECO also applies the
 partition's own edits and routes ``rst_n`` and ``ts[26]`` again, because their
 first route closed a met3 loop.
 
@@ -742,6 +742,17 @@ three rounds of repair still left three. The ECO therefore lists such a cell
 and ends with status 3, and the make rule runs it again from the start with the
 nets of every listed cell unrouted, at most five times. In a new session the
 same nets route with no antenna violation of their own.
+
+The routed top of release 2.0 also had one net over the antenna rule that
+diodes did not mend: an SRAM data input (``din0[2]`` of the first FIFO bank's
+upper macro) reached by 690 um of met5 from its driver, which stayed over the
+rule with 45 diodes beside the pin and 11 more in each round. A repair with a
+30% ratio margin put 261 diodes on every net near the limit, and the cells
+that they moved left 10 nets over it after the next route. The top's ECO
+therefore first buffers every macro input that the antenna check lists
+(``flow/scripts/eco_lemhi_roc.tcl``), with a ``buf_4`` just outside the macro
+edge beside the pin, so that only the buffer's short wire reaches the pin, and
+repairs the rest without a margin.
 
 ``make`` reruns a stage, an ECO or a set of views only when the content of its
 inputs changes. A stage's stamp (in ``build/LEVEL/stamps/``) lists the settings
