@@ -129,9 +129,19 @@ def ir_figure(folder):
 
 
 def clock_slew_limit(sdcs):
+    """The tightest clock-path transition limit of the SDC files and of the project files that they source."""
     limits = []
-    for sdc in sdcs:
+    pending = list(sdcs)
+    seen = set()
+    while pending:
+        sdc = pending.pop()
+        if sdc in seen:
+            continue
+        seen.add(sdc)
         for line in Path(sdc).read_text().splitlines():
+            sourced = re.match(r"\s*source\s+(\S+)", line)
+            if sourced and Path(sourced[1]).is_file() and not Path(sourced[1]).is_absolute():
+                pending.append(sourced[1])
             if re.match(r"\s*set_max_transition\b", line) and "-clock_path" in line:
                 number = re.search(r"\s(\d+(?:\.\d+)?)(?:\s|$)", line)
                 if number:
