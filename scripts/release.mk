@@ -25,8 +25,10 @@ signoff-$(TOP): $(TOP_FINAL) signoff-$(PARTITION)
 	signoff run -j $(NUM_CORES) signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
 # The release run's record check reads runs/signoff.csv, which the top's own
-# run renews under SIGNOFF_ARGS=--record, so it waits for that run.
-signoff-release: $(TOP_FINAL) signoff-$(TOP)
+# run renews under SIGNOFF_ARGS=--record, so it runs after that run. It names
+# the run's report rather than its phony target, which would run it again.
+signoff-release: $(TOP_FINAL)
+	@test -f $(SIGNOFF_DIR)/$(TOP)/report.json || { echo "signoff-release: no run of signoff-$(TOP) yet"; exit 1; }
 	signoff run -j $(NUM_CORES) signoff/$(TOP).toml --release --out $(SIGNOFF_DIR)/release-$(TOP)
 
 # The counters' unit bench and the top bench's run across the HIT_WRITES
