@@ -306,3 +306,25 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 211,314
      - `release 1.1 <release-1.1.rst>`_
+   * - release 2.0
+     - dc2500e, 23204a0, 0bb1d34
+     - channel_group
+     - GDS, ECO, sign-off PASS, spares
+     - +0.113
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 255,030
+     - `release 2.0 <release-2.0.rst>`_
+   * - release 2.0
+     - dc2500e, 0bb1d34
+     - lemhi_roc
+     - GDS, ECO, sign-off PASS, spares
+     - +0.120
+     - 0.00
+     - +0.057
+     - 0
+     - 0
+     - 216,494
+     - `release 2.0 <release-2.0.rst>`_

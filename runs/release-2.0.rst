@@ -1,0 +1,307 @@
+Release 2.0
+===========
+
+Release 2.0 is a new base with the function of release 1.1. HIT_WRITES wraps in the sources, both levels carry
+spare cells, and every clock-tree pin is held to 0.5 ns. The outline, ports, pins, pin order, macro places and power
+grid are those of release 1.1.
+
+The run
+-------
+
+The release was built in a clean clone of main at /work/r20, beside the specification's locked limits so that the
+lock check applied, with an empty build/ folder (a link to an empty folder under /var/cache) and NUM_CORES=6.
+``make -j2 signoff SIGNOFF_ARGS=--record`` was started eight times. Each start reused by their content stamps the
+stages whose inputs had not changed, and every change between starts was to the ECO stage or to the order of the
+sign-off runs. The partition and the top up to its routed database come from the first start, and each later start
+repeated only the ECO stages and what follows them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start
+     - commit
+     - what happened
+   * - 03:53
+     - dc2500e
+     - Both levels built from RTL to their routed databases, the partition's ECO and SIGNOFF PASS for
+       ``channel_group`` (28 checks). Stopped at 05:05 in the top's ECO, whose router had stopped with DRT-1231 on
+       the same database in the development build
+   * - 05:05
+     - 9b12928
+     - The ECO routes again in the same session after DRT-1231. Stopped at 05:10, because in the development build
+       that left 3 nets over the antenna rule after three rounds of repair
+   * - 05:10
+     - ded918d
+     - Antenna repair with a 30% ratio margin in up to six rounds. ``channel_group`` SIGNOFF PASS again. Stopped at
+       06:02 in the top's ECO, because the development build still showed 20 nets over the rule after two rounds
+   * - 06:02, 06:03
+     - b94ec08, 02ffb00
+     - The ECO runs again from the start after DRT-1231; the top's release run after its recording run. Each stopped
+       within a minute for the next change
+   * - 06:04
+     - 23204a0
+     - The release run beside the own checks. The partition's ECO again, ``channel_group`` SIGNOFF PASS. Stopped at
+       06:26 in the top's ECO: the 30% margin put 261 diodes in for 2 nets over the rule, and 10 nets were over it
+       after the next route
+   * - 06:26
+     - f104c1c
+     - Repair without a margin. Stopped at 06:42: the same net (net6269) stayed over the rule through six rounds
+   * - 06:42
+     - 0bb1d34
+     - The top's ECO buffers the macro input. The ECO ended with no net over the antenna rule, and SIGNOFF PASS
+       followed for both levels. The second phase of ``make signoff`` ran the levels' sign-off again, because the
+       release target named the top's sign-off target as a prerequisite, and that emptied
+       ``build/signoff/channel_group`` while the checks ran. It was stopped at 07:28, and the rest was run by hand
+       in the same clone (below)
+
+The databases of the partition are the same in every start (netlist and DEF equal byte for byte). The top's routed
+database is the same in every start, and its ECO database comes from commit 0bb1d34. Release 2.0 is the commit
+that records this run. Its later commits change documents and records only, except cf9a8f7, which makes the target
+check find the clock-path limit in the file that the SDCs source, and the commit that makes the release target
+wait for the top's report instead of running its sign-off again.
+
+After the stop, in the same clone and on the same databases: ``signoff run signoff/channel_group.toml --record``
+again, ``signoff run signoff/lemhi_roc.toml --release``, ``make spare-report spare-selftest``, ``make check-targets
+targets-selftest`` (on cf9a8f7), and ``make handoff handoff-selftest``.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``signoff/channel_group.toml``
+     - SIGNOFF PASS, 28 checks, lock passed
+   * - ``signoff/lemhi_roc.toml``
+     - SIGNOFF PASS, 31 checks, lock passed (levels, faults, goals included)
+   * - ``signoff/lemhi_roc.toml --release``
+     - @RELEASE@
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 125 s
+   PASS  slack        48 of 48 items passed, 125 s
+   PASS  antenna      1 of 1 items passed, 158 s
+   PASS  lvs          12 of 12 items passed, 571 s
+   PASS  drc          3 of 3 items passed, 755 s
+   PASS  faults       1 of 1 items passed, 51 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lemhi_roc: 31 passed; not applicable: frozen, rebuilt, record
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-sim-channel_group``, ``scan-sim-lemhi_roc``
+     - SCAN PASS: 5,660 flops (32 spares) in the partition's two chains, 26,245 (172 spares) in the block's eight
+   * - ``reset-sim-*``, ``sim-selftest``
+     - RESET PASS at both levels, RTL and netlist; the self-test fails on its broken inputs
+   * - ``counter-test``, ``counter-selftest``
+     - COUNTER PASS; fails on a saturating HIT_WRITES and on a wrapping RELAY_DROP
+   * - ``wrap-test``, ``wrap-selftest``
+     - BENCH PASS across the wrap; fails on a saturating HIT_WRITES
+   * - ``flat-timing``
+     - FLAT TIMING PASS, 6 sessions
+   * - ``clock-report``
+     - **FAIL**: ``clock_pin_slew`` 0.200 ns at tt on ``u_hit_fifo.g_bank[1].u_sram_high.u_macro/clk0``, against the
+       project's 150 ps. Every other clock check passes in all six sessions, ``clock_tree_slew`` included
+   * - ``check-targets``, ``targets-selftest``
+     - @TARGETS@
+   * - ``worst-paths``, ``worst-paths-selftest``
+     - PASS, 36 paths; 7 of 7 outcomes seen
+   * - ``spare-report``, ``spare-selftest``
+     - @SPARES@
+   * - ``handoff``, ``handoff-selftest``
+     - @HANDOFF@
+
+The clock report's failure comes from the slew repair. The tree builder's net that fed ``clk0`` of that SRAM was
+over its aim, and its loads were split in two halves, so the SRAM clock pin shares a ``clkbuf_16`` with 12
+registers (net ``clock_slew_1_net6319``). The SRAM padding that follows adds no buffer there, because the pin
+already arrives late enough. The pin sees 0.309, 0.200 and 0.141 ns at ss, tt and ff. The sign-off's own clocks
+check leaves macro pins out and passes at 110 ps. A fix gives each SRAM clock pin a net of its own before the
+padding, which changes the top's clock tree, and waits for the next base.
+
+Changes
+-------
+
+**HIT_WRITES.** config_unit, the model and its tests, the counters' unit bench (``tb/counter_tb.sv``) and the top
+bench's ``+test=hit_writes_wrap`` come from the patch of ECO 1. The patch, ``signoff/lemhi_roc_eco1.toml`` and
+their make rules are gone. ``signoff/lemhi_roc.toml`` plants a saturating HIT_WRITES
+(``tests/faults/hit_writes_saturates.patch``), and ``make counter-test`` catches it (faults, 1 of 1).
+
+**Spare cells.** ``flow/scripts/spares.tcl`` runs after global placement at both levels, before the scan stitch.
+The plan, section Spare cells, derives the grid and the cluster.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - clusters
+     - gates
+     - flops
+     - tie cells
+     - share of the level's cells
+     - fewest gates within 300 / 600 um of a register
+   * - ``channel_group``
+     - 16
+     - 320
+     - 32
+     - 48
+     - 2.05% of 19,514
+     - 40 / 160 over 5,628 registers
+   * - ``lemhi_roc``
+     - 36
+     - 720
+     - 44 (two of them resized to ``sdfrtp_2``)
+     - 108
+     - 5.24% of 16,641
+     - 40 / 100 over 3,569 registers
+
+**Clock-tree slew.** Every mode's SDC sets ``set_max_transition -clock_path 0.5``. ``flow/scripts/clock_slew.tcl``
+repairs each tree on the placement estimate to 0.35 ns inside and 0.25 ns at sinks (the build aims of 0.4 and 0.3
+ns less 0.05 ns for extraction), first with a larger driver and then by splitting a net's loads behind two
+``clkbuf_16``, a whole level of the tree builder's buffers at a time. In the partition it split the 16 nets of one
+level of the free register tree. At the top it split the 32 nets of one level of the core register tree, the two
+nets of the SRAMs' macro tree and the nets that fed three SRAM clock pins. Each FIFO capture gate is held at the
+centroid of its registers, where the tree builder had moved it after its branch was built, and has a chain of its
+own from the tap with a ``clkbuf_8`` at least every 300 um. Its last buffers stand beside the gate.
+
+.. list-table:: FIFO capture branches, functional mode, from the flat clock reports (ns)
+   :header-rows: 1
+
+   * - corner
+     - release 1.1, both gates' CLK
+     - release 1.1, worst pin of the shared net
+     - release 2.0, west / east gate CLK
+     - release 2.0, worst pin of each branch
+   * - ss_100C_1v60
+     - 1.072
+     - 1.072 (31 antenna diodes)
+     - 0.065 / 0.068
+     - 0.346 / 0.347
+   * - tt_025C_1v80
+     - 0.628
+     - 0.628
+     - 0.038 / 0.040
+     - 0.215 / 0.216
+   * - ff_n40C_1v95
+     - 0.444
+     - 0.444
+     - 0.027 / 0.028
+     - 0.153 / 0.154
+
+**ECO routing.** The top's ECO stopped with DRT-1231 on the reset pin of ``u_config_unit.counter[40]``, with nothing
+changed near it. An incremental route of the unchanged routed top stops the same way, while the pin access of the
+whole database finds no pin without access. Routing again in the same session finished but left 30 nets over the
+antenna rule. In a new session with that flop's six nets unrouted the route left only the violation that the routed
+top already had: ``net6269``, 690 um of met5 from a ``buf_12`` to ``din0[2]`` of the first FIFO bank's upper macro,
+which kept over the rule with 45 diodes beside the pin and 11 more in each round. The ECO now ends with status 3 on
+DRT-1231 and the make rule runs it again with the listed cell's nets unrouted, and the top's ECO first buffers every
+macro input that the antenna check lists (``flow/scripts/eco_lemhi_roc.tcl``). The release ECO buffered ``din0[2]``,
+ran twice and ended with no antenna violation.
+
+Release 1.1 against release 2.0
+-------------------------------
+
+Sign-off figures come from each release's sign-off runs, flat figures from the project's flat timing and clock
+report on both levels with the sign-off's parasitics. Release 1.1's top is the ECO's (``lemhi_roc_eco1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 2.0
+   * - setup slack at ss, partition / top / flat (ns)
+     - +0.138 / +0.270 / +0.117
+     - +0.113 / +0.120 / +0.027
+   * - hold slack at ff, partition / top / flat (ns)
+     - +0.053 / +0.013 / +0.035
+     - +0.051 / +0.057 / +0.035
+   * - worst clock-tree pin at ss / tt / ff (ns)
+     - 1.072 / 0.628 / 0.444
+     - 0.388 / 0.253 / 0.174
+   * - worst sink clock pin at ss / tt / ff (ns)
+     - 0.197 / 0.126 / 0.093
+     - 0.309 / 0.200 / 0.141
+   * - partition clock pins at ss (ns)
+     - 2.051 to 2.078
+     - 2.253 to 2.263
+   * - insertion inside a partition / from the block pin, ss (ns)
+     - 2.543 / 4.899
+     - 2.640 / 5.051
+   * - skew inside a partition / over the block, ss (ns)
+     - 0.265 / 0.572
+     - 0.440 / 0.625
+   * - placed cells, partition / top
+     - 19,772 / 19,673
+     - 20,606 / 19,982
+   * - cell area, partition / top (um2)
+     - 247,323 / 211,314
+     - 255,030 / 216,494
+   * - utilization, partition / top (%)
+     - 59.3 / 71.0
+     - 61.1 / 71.1
+   * - power, partition / top (mW)
+     - 13.80 / 107.24
+     - 14.82 / 113.80
+   * - hold buffers, partition / top (% of cell area)
+     - 0.64 / 0.39
+     - 2.00 / 0.38
+   * - spare cells, partition / top
+     - none
+     - 400 / 872
+   * - fewest spare gates within 300 / 600 um of a register
+     - none
+     - 40 / 160 (partition), 40 / 100 (top)
+   * - mutants, both levels
+     - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
+
+The top's setup margin fell from +0.270 to +0.120 ns and flat setup from +0.117 to +0.027 ns, both on the relay
+output ``relay_tx[1]``, which counts from the mean arrival of the top's registers. Its cause was not analysed. Power rose by 6 mW, 4 of it in the SRAMs' estimate and 2 in the clock
+tree. The partition's hold buffers rose from 0.64 to 2.00% of its area, and its skew from 0.265 to 0.440 ns, with
+the extra level of its free register tree.
+
+Pins
+----
+
+@PINS@
+
+Worst paths
+-----------
+
+The three worst setup (ss) and hold (ff) paths of each level's sign-off in each mode and of flat timing are in
+`release-2.0-paths.txt <release-2.0-paths.txt>`_. Flat setup is narrowest on ``relay_tx[1]`` (+0.027 ns), flat
+hold on ``afe_comp[33]`` into a DAC register of ``u_group2`` (+0.035 ns). The relay outputs hold by 0.084 ns at ff.
+
+Spares
+------
+
+The partition's clusters (magenta) over its routed placement, and the top's:
+
+.. image:: channel_group_spares.png
+   :width: 400
+
+.. image:: lemhi_roc_spares.png
+   :width: 800
+
+What failed or went unchecked
+-----------------------------
+
+- The clock report fails on the SRAM clock pin above (0.200 ns at tt against the project's 150 ps), so ``make
+  signoff`` did not end with every own check passing.
+- The plan's clock aims are missed at ss and are restated in the plan from the built trunk: partition pins at 2.25
+  ns, sinks 4.43 to 5.05 ns.
+- The top carries 5.24% spares, not the plan's 3%, because its registers lie along two 2,700 um rows.
+- Four of the top's eight chains end on a spare flop, whose reset is tied off. The chain's output is then known
+  one clock after reset, since D is tied low. The four-state reset simulation passes.
+- ``make signoff`` ran the levels' sign-off again in its second phase (a prerequisite of the release target) and
+  was stopped; the release run, the spare checks, the target checks and the hand-off were then run by hand.
