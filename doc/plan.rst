@@ -453,11 +453,11 @@ every corner, and its clock report lists each partition's and each macro's
 insertion delay.
 
 The built trunk does not reach these aims, which came from wire and buffer
-estimates before the floorplan. At ss the clock takes about 1.3 ns up the
-900 um trunk to the tap, and the H-tree's three ``clkbuf_16`` stages of 325 to
-695 um take about 0.9 ns more, so the partition clock pins arrive at 2.25 ns
-in release 2.0 (2.05 ns in release 1.1, before the capture branches and the
-slew repair loaded the tap). The partition trees take 2.2 to 2.6 ns behind
+estimates before the floorplan. Through the trunk's repeaters up the 900 um
+corridor and the H-tree's three ``clkbuf_16`` stages, the partition clock pins
+arrive at 2.25 ns at ss in release 2.0 (2.05 ns in release 1.1, before the
+capture branches and the slew repair changed the tree; the split of that
+difference between trunk and H-tree was not measured). The partition trees take 2.2 to 2.6 ns behind
 their pins, and the block's sinks span 4.43 to 5.05 ns, skew 0.63 ns. The aims
 are therefore restated from the trunk as built: partition pins at 2.25 ns
 within 0.1 ns, sinks at 4.4 to 5.1 ns. The limits (6.0 ns of insertion, 0.8 ns
