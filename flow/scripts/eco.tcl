@@ -117,8 +117,9 @@ proc route_eco {reroute_cells} {
   exit 3
 }
 
-# Rerouted nets can break antenna rules again. The top repairs them with a
-# margin (ECO_ANTENNA_MARGIN).
+# Rerouted nets can break antenna rules again. ECO_ANTENNA_MARGIN sets a ratio
+# margin, which neither level uses: at the top 30% put diodes on every net near
+# the limit, and the cells that they moved left more nets over it.
 set antenna_margin [expr {[info exists ::env(ECO_ANTENNA_MARGIN)] ? $::env(ECO_ANTENNA_MARGIN) : 0}]
 route_eco $reroute_cells
 for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
