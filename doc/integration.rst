@@ -300,6 +300,13 @@ The two levels add to 0.53% of the supply.
 Views
 =====
 
+Release 2.0 changes the hand-off in three ways, and keeps the outline, the pins and their order. Both netlists
+hold the spare cells (``spare_*``): per cluster 20 gates with their inputs on ``conb_1`` tie cells and their outputs
+open, and at most two ``sdfrtp_1`` flops with D tied low, reset tied inactive and the clock on the ungated tree. The
+spare flops are in the scan chains, so the chain file counts them and lists them per chain in its header. Both SDC
+files carry ``set_max_transition -clock_path 0.5`` on ``clk``. The pins of the hand-off LEF of both levels were
+compared with those of release 1.1 (``make pins-compare``), see the release 2.0 record.
+
 ``make handoff`` writes the views of one routed top to a hand-off folder and then checks them. The folder is
 emptied first, so that it never holds a view of another database. The inputs are make variables, and their
 defaults give the hand-off of the released top, which ``make signoff`` writes:

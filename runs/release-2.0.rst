@@ -57,12 +57,15 @@ repeated only the ECO stages and what follows them.
 The databases of the partition are the same in every start (netlist and DEF equal byte for byte). The top's routed
 database is the same in every start, and its ECO database comes from commit 0bb1d34. Release 2.0 is the commit
 that records this run. Its later commits change documents and records only, except cf9a8f7, which makes the target
-check find the clock-path limit in the file that the SDCs source, and the commit that makes the release target
-wait for the top's report instead of running its sign-off again.
+check find the clock-path limit in the file that the SDCs source, the commit that makes the release target
+wait for the top's report instead of running its sign-off again (f17a2d0), and a comment in the ECO script.
 
 After the stop, in the same clone and on the same databases: ``signoff run signoff/channel_group.toml --record``
-again, ``signoff run signoff/lemhi_roc.toml --release``, ``make spare-report spare-selftest``, ``make check-targets
-targets-selftest`` (on cf9a8f7), and ``make handoff handoff-selftest``.
+again (SIGNOFF PASS, 28 checks, the same figures), ``make spare-report spare-selftest``, ``make check-targets
+targets-selftest`` (on cf9a8f7, which also ran the six flat sessions again, since the partition's parasitics had
+been written anew), ``make handoff handoff-selftest``, and ``signoff run signoff/lemhi_roc.toml --release``. A first
+release run, started beside the partition's run, stopped on the partition's sign-off folder being empty
+(``nothing shows that this macro is clean``) and was run again once the partition's run had ended.
 
 Verdicts
 --------

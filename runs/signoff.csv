@@ -3,36 +3,36 @@ channel_group,bench_fifo_hits_per_cycle,1
 channel_group,bench_group_hits_per_cycle,1
 channel_group,bench_port_rx_cycles_per_packet,66
 channel_group,bench_port_tx_cycles_per_packet,66
-channel_group,cell_area_um2,247323
+channel_group,cell_area_um2,255030
 channel_group,core_area_um2,429090
 channel_group,die_area_um2,443569
 channel_group,excepted_endpoints,64
 channel_group,exceptions,6
-channel_group,hold_slack_ns,0.053013
+channel_group,hold_slack_ns,0.050835
 channel_group,max_delays_ns,3
 channel_group,period_ns,12.5
-channel_group,power_mw,13.7956
-channel_group,setup_slack_ns,0.137574
+channel_group,power_mw,14.8209
+channel_group,setup_slack_ns,0.113154
 channel_group,synth_cells,16989
-channel_group,timed_endpoints,26332
-channel_group,wire_length_um,824880
+channel_group,timed_endpoints,26396
+channel_group,wire_length_um,842288
 lemhi_roc,bench_fifo_hits_per_cycle,1
 lemhi_roc,bench_group_hits_per_cycle,1
 lemhi_roc,bench_port_rx_cycles_per_packet,66
 lemhi_roc,bench_port_tx_cycles_per_packet,66
-lemhi_roc,cell_area_um2,211146
+lemhi_roc,cell_area_um2,216494
 lemhi_roc,core_area_um2,4.97347e+06
 lemhi_roc,die_area_um2,5.13785e+06
 lemhi_roc,excepted_endpoints,260
 lemhi_roc,exceptions,8
-lemhi_roc,hold_slack_ns,0.013263
+lemhi_roc,hold_slack_ns,0.056755
 lemhi_roc,max_delays_ns,5
 lemhi_roc,period_ns,12.5
-lemhi_roc,power_mw,107.216
-lemhi_roc,setup_slack_ns,0.268289
-lemhi_roc,synth_cells,12397
-lemhi_roc,timed_endpoints,22588
-lemhi_roc,wire_length_um,1.46881e+06
+lemhi_roc,power_mw,113.799
+lemhi_roc,setup_slack_ns,0.120042
+lemhi_roc,synth_cells,12472
+lemhi_roc,timed_endpoints,22676
+lemhi_roc,wire_length_um,1.47727e+06
 lemhi_roc_eco1,bench_fifo_hits_per_cycle,1
 lemhi_roc_eco1,bench_group_hits_per_cycle,1
 lemhi_roc_eco1,bench_port_rx_cycles_per_packet,66
