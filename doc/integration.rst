@@ -411,20 +411,20 @@ bracket that belongs to a flattened name is escaped (``g_channel\[0\]``).
 Files
 -----
 
-.. list-table:: Hand-off files of release 1.1 (commit b0e4fc5)
+.. list-table:: Hand-off files of release 2.0 (databases from commit 0bb1d34)
    :header-rows: 1
 
    * - File
      - Size (bytes)
      - Contents
    * - ``lemhi_roc.gds``
-     - 98,234,722
+     - 99,135,304
      - Layout with the partitions and the SRAMs merged in
    * - ``lemhi_roc.lef``
      - 196,902
      - Abstract: outline, pins, obstructions on met1 to met5
    * - ``lemhi_roc_func_slow.lib``
-     - 1,139,849
+     - 1,139,894
      - Timing model at ss_100C_1v60, functional mode
    * - ``lemhi_roc_func_typical.lib``
      - 1,139,814
@@ -433,7 +433,7 @@ Files
      - 1,139,812
      - Timing model at ff_n40C_1v95, functional mode
    * - ``lemhi_roc_shift_slow.lib``
-     - 1,140,791
+     - 1,140,836
      - Timing model at ss_100C_1v60, scan shift
    * - ``lemhi_roc_shift_typical.lib``
      - 1,140,756
@@ -442,34 +442,34 @@ Files
      - 1,140,754
      - Timing model at ff_n40C_1v95, scan shift
    * - ``lemhi_roc.v``
-     - 3,016,119
+     - 3,080,361
      - Final netlist of the top, with ``channel_group`` and the SRAMs as instances
    * - ``channel_group.v``
-     - 4,302,107
+     - 4,383,876
      - Final netlist of the partition
    * - ``lemhi_roc_slow.spef``, ``lemhi_roc_typical.spef``, ``lemhi_roc_fast.spef``
-     - 28,015,699, 27,695,150 and 27,412,105
+     - 28,306,984, 27,993,541 and 27,700,063
      - Parasitics of the top at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``channel_group_slow.spef``, ``channel_group_typical.spef``, ``channel_group_fast.spef``
-     - 26,012,064, 25,842,902 and 25,732,063
+     - 26,684,431, 26,512,519 and 26,394,715
      - Parasitics of the partition at the same corners
    * - ``func.sdc``
-     - 434,456
+     - 433,274
      - Constraints of functional operation
    * - ``shift.sdc``
-     - 544,045
+     - 541,839
      - Constraints of scan shift
    * - ``lemhi_roc_scan_chains.txt``
-     - 1,964,370
-     - The eight scan chains
+     - 1,968,991
+     - The eight scan chains, with the spare flops of each chain in the header
    * - ``channel_group_func/``, ``channel_group_shift/``
-     - 1,183,674 and 1,186,497 in seven files each
+     - 1,183,664 and 1,186,487 in seven files each
      - Views of the partition in each mode that the Liberty sessions read, with their logs
    * - ``reference/``
-     - 16,287,993 in eight files
+     - 16,363,059 in eight files
      - Distance of every register clock pin from the mean, and the choice of the reference pin
    * - ``logs/``
-     - 45,949 in 14 files
+     - 45,853 in 14 files
      - Logs of the view, netlist and SDC sessions
 
 Checks

@@ -80,7 +80,7 @@ Verdicts
    * - ``signoff/lemhi_roc.toml``
      - SIGNOFF PASS, 31 checks, lock passed (levels, faults, goals included)
    * - ``signoff/lemhi_roc.toml --release``
-     - @RELEASE@
+     - SIGNOFF PASS, 32 checks (the record check compared 19 figures with runs/signoff.csv as the top's run had written it)
 
 .. code-block:: text
 
@@ -116,13 +116,13 @@ Own checks
      - **FAIL**: ``clock_pin_slew`` 0.200 ns at tt on ``u_hit_fifo.g_bank[1].u_sram_high.u_macro/clk0``, against the
        project's 150 ps. Every other clock check passes in all six sessions, ``clock_tree_slew`` included
    * - ``check-targets``, ``targets-selftest``
-     - @TARGETS@
+     - TARGETS PASS (the clock-path limit found at 0.5 ns, worst tree pin 0.388 ns); the self-test saw 67 of 67 failures, ``clock_tree_slew`` on a 1 ps limit among them
    * - ``worst-paths``, ``worst-paths-selftest``
      - PASS, 36 paths; 7 of 7 outcomes seen
    * - ``spare-report``, ``spare-selftest``
-     - @SPARES@
+     - SPARES PASS at both levels; each planted fault (coverage, gated clock, outside a chain, untied input, off its supply) fails its level and no other check
    * - ``handoff``, ``handoff-selftest``
-     - @HANDOFF@
+     - HANDOFF PASS (plain sta on the hand-off SDC within the flat figures, netlists tied to the LVS database, shift Liberty, chain file); HANDOFF SELFTEST PASS
 
 The clock report's failure comes from the slew repair. The tree builder's net that fed ``clk0`` of that SRAM was
 over its aim, and its loads were split in two halves, so the SRAM clock pin shares a ``clkbuf_16`` with 12
@@ -276,7 +276,19 @@ the extra level of its free register tree.
 Pins
 ----
 
-@PINS@
+``scripts/compare_pins.py`` compared the hand-off LEF of the top and the partition's LEF with those of the
+release 1.1 run, whose hand-off and view folders were still on the build machine. ``make pins-compare
+PINS_BEFORE=DIR`` repeats the comparison against any folder with both LEF files, for example one built at release
+1.1's commit b0e4fc5 (not done here):
+
+.. code-block:: text
+
+   lemhi_roc: size 3093.04 BY 1661.1, 1199 pins with 1317 shapes compared
+   PINS PASS: 0 differences
+   channel_group: size 665.62 BY 666.4, 408 pins with 454 shapes compared
+   PINS PASS: 0 differences
+
+Both hand-off SDC files carry ``set_max_transition -clock_path 0.5000 [get_clocks {clk}]``.
 
 Worst paths
 -----------

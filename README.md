@@ -28,7 +28,7 @@ order and partition LEF pins, so the chip's integration does not change. Against
 
 `make signoff` in a clean clone with an empty build/ folder and the specification's locked limits beside it built
 both levels and gave SIGNOFF PASS for `channel_group` (28 checks) and `lemhi_roc` (31 checks), the lock check passing
-at both, and @REL@ The own checks passed but one: the clock report misses the project's 150 ps clock-pin slew at tt
+at both, and `signoff run --release` passed on `lemhi_roc` (32 checks, the record check comparing 19 figures). The own checks passed but one: the clock report misses the project's 150 ps clock-pin slew at tt
 on the clock pin of one FIFO SRAM (200 ps), which the clock-slew repair put on a buffer shared with 12 registers.
 signoff/pending is empty, since no sign-off check fails. The run took eight starts, each after a change to the ECO
 stage or the order of the sign-off runs, and its last phase was finished by hand; runs/release-2.0.rst records it.
