@@ -51,11 +51,18 @@ proc clock_net_excess {net} {
   return $worst
 }
 
+# A load is placed by its cell, or by its pin on a macro, whose centre lies
+# hundreds of microns from its clock pin.
+proc load_box {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} { return [$iterm getBBox] }
+  return [[$iterm getInst] getBBox]
+}
+
 proc load_centroid {iterms} {
   set sum_x 0.0
   set sum_y 0.0
   foreach iterm $iterms {
-    set box [[$iterm getInst] getBBox]
+    set box [load_box $iterm]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
   }
@@ -74,11 +81,11 @@ proc split_clock_net {net count} {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
   if {[llength $loads] < 2} { return 0 }
-  set xs [lmap iterm $loads { [[$iterm getInst] getBBox] xMin }]
-  set ys [lmap iterm $loads { [[$iterm getInst] getBBox] yMin }]
+  set xs [lmap iterm $loads { [load_box $iterm] xMin }]
+  set ys [lmap iterm $loads { [load_box $iterm] yMin }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "xMin" : "yMin"}]
   set loads [lsort -command [list apply {{axis a b} {
-    expr {[[[$a getInst] getBBox] $axis] - [[[$b getInst] getBBox] $axis]}
+    expr {[[load_box $a] $axis] - [[load_box $b] $axis]}
   }} $axis] $loads]
   set half [expr {[llength $loads] / 2}]
   set added 0

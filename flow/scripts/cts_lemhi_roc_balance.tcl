@@ -243,8 +243,8 @@ trim_chain ::lemhi_relay_capture_cells $relay_capture_registers $relay_target
 # SRAM clock pins
 # The tree builder gives the SRAMs a macro tree of their own, which arrives
 # early, so each clk0 gets clock buffers in front of it until it meets the
-# registers' target.
-proc pad_pin {iterm name} {
+# registers' target. A buffer goes in on the pin's net, or on SOURCE.
+proc pad_pin {iterm name {source ""}} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2] $name]
   set box [$iterm getBBox]
@@ -259,7 +259,7 @@ proc pad_pin {iterm name} {
   set best [lindex [lsort -integer -stride 2 -index 0 $edges] 1]
   $inst setLocation {*}$best
   $inst setPlacementStatus PLACED
-  set net [$iterm getNet]
+  set net [expr {$source eq "" ? [$iterm getNet] : $source}]
   set link [odb::dbNet_create $block ${name}_net]
   $link setSigType CLOCK
   $iterm disconnect
@@ -269,12 +269,46 @@ proc pad_pin {iterm name} {
   lappend ::lemhi_clock_cells $name
 }
 
+# A clk0 that shares its net with other sinks takes their load and slew: the
+# slew repair above left one SRAM of release 2.0 on a clkbuf_16 with 12
+# registers, at 0.200 ns at tt against the 150 ps clock-pin limit. Such a pin
+# first gets a buffer of its own beside it, fed from the net ahead of its
+# clock buffer, so that it keeps its number of stages. Returns the number of
+# other sinks that it leaves.
+proc isolate_pin {iterm name} {
+  set net [$iterm getNet]
+  set self "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set others 0
+  set driver ""
+  foreach other [$net getITerms] {
+    if {"[[$other getInst] getName]/[[$other getMTerm] getName]" eq $self} continue
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } elseif {[$other isInputSignal]} {
+      incr others
+    }
+  }
+  if {!$others} { return 0 }
+  set source $net
+  if {$driver ne "" && [string match *clkbuf* [[$driver getMaster] getName]]} {
+    set source [[$driver findITerm A] getNet]
+  }
+  pad_pin $iterm $name $source
+  return $others
+}
+
 foreach inst [$block getInsts] {
   if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
   set inst_name [$inst getName]
   set iterm [$inst findITerm clk0]
   set pin [get_pins "$inst_name/clk0"]
   set count 0
+  set others [isolate_pin $iterm clk_sram_pad_[llength $::lemhi_clock_cells]]
+  if {$others} {
+    estimate_parasitics -placement
+    puts "$inst_name/clk0 leaves $others other sinks on a buffer of its own"
+    incr count
+  }
   set step 0.2
   while {[set error [expr {$target - [dict get [clock_arrival $pin] slow]}]] > $step / 2 && $count < 12} {
     pad_pin $iterm clk_sram_pad_[llength $::lemhi_clock_cells]
@@ -283,6 +317,14 @@ foreach inst [$block getInsts] {
     incr count
   }
   puts [format "%s/clk0 at %.3f ns behind %d buffers" $inst_name [dict get [clock_arrival $pin] slow] $count]
+}
+update_clock_slews
+foreach inst [$block getInsts] {
+  if {![string match sky130_sram_* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm clk0] getNet]
+  set sinks [llength [lmap other [$net getITerms] { if {[$other isInputSignal]} { set other } else continue }]]
+  puts [format "%s/clk0: %d sinks on its net, slew %.3f ns at the slow corner" [$inst getName] $sinks \
+    [get_property [get_pins "[$inst getName]/clk0"] slew_max]]
 }
 
 # double width and spacing on the trunk and the H-tree
