@@ -418,6 +418,15 @@ split adds a level to part of a tree, and the skew that this adds is measured
 by the clock report. The last stage of each chain is sized among the
 drive strengths that keep its net within the aim.
 
+Each SRAM ``clk0`` has a net of its own. A split places its buffer at the
+centroid of its loads' cells, and of a macro's pin rather than the macro's
+centre, which lies hundreds of microns away. Before the padding, a ``clk0``
+that still shares its net with other sinks gets a ``clkbuf_2`` beside it, fed
+from the net ahead of its clock buffer, so that it keeps its number of
+stages. In the first run of release 2.0 the split had left two FIFO SRAMs'
+``clk0`` on long ``clkbuf_16`` nets at 0.200 ns at tt, over the 150 ps that
+the project holds every clock pin to.
+
 .. list-table:: Insertion delay and skew at the slow corner, from the block pin
    :header-rows: 1
    :widths: 46 30 24
