@@ -464,14 +464,16 @@ insertion delay.
 The built trunk does not reach these aims, which came from wire and buffer
 estimates before the floorplan. Through the trunk's repeaters up the 900 um
 corridor and the H-tree's three ``clkbuf_16`` stages, the partition clock pins
-arrive at 2.25 ns at ss in release 2.0 (2.05 ns in release 1.1, before the
-capture branches and the slew repair changed the tree; the split of that
-difference between trunk and H-tree was not measured). The partition trees take 2.2 to 2.6 ns behind
-their pins, and the block's sinks span 4.43 to 5.05 ns, skew 0.63 ns. The aims
-are therefore restated from the trunk as built: partition pins at 2.25 ns
-within 0.1 ns, sinks at 4.4 to 5.1 ns. The limits (6.0 ns of insertion, 0.8 ns
-of skew over the block and 0.6 ns inside a partition) hold with 0.95, 0.17 and
-0.16 ns to spare.
+arrive at 2.18 to 2.22 ns at ss in release 2.0 (2.25 to 2.26 ns in its first
+run, whose top was routed from the same placement with another clock tree at
+the SRAMs, and 2.05 ns in release 1.1, before the capture branches and the
+slew repair changed the tree; neither difference was split between trunk and
+H-tree). The partition trees take 2.2 to 2.65 ns behind their pins, and the
+block's sinks span 4.38 to 5.05 ns, skew 0.67 ns. The aims are therefore
+restated from the trunk as built: partition pins at 2.2 ns within 0.1 ns,
+sinks at 4.35 to 5.1 ns. The limits (6.0 ns of insertion, 0.8 ns of skew over
+the block and 0.6 ns inside a partition) hold with 0.95, 0.13 and 0.16 ns to
+spare.
 
 
 Power grid
@@ -755,7 +757,7 @@ ECO also applies the
 partition's own edits and routes ``rst_n`` and ``ts[26]`` again, because their
 first route closed a met3 loop.
 
-On the top of release 2.0 the router's incremental run stopped on a flop's
+In the first run of release 2.0 the top's incremental route stopped on a flop's
 reset pin that it found no access to (DRT-1231), although nothing near it had
 changed and a full run had routed it. Routing again in the same session, with
 that flop's nets unrouted, finished but left 30 nets over the antenna rule, and
@@ -764,7 +766,7 @@ and ends with status 3, and the make rule runs it again from the start with the
 nets of every listed cell unrouted, at most five times. In a new session the
 same nets route with no antenna violation of their own.
 
-The routed top of release 2.0 also had one net over the antenna rule that
+The first run's routed top also had one net over the antenna rule that
 diodes did not mend: an SRAM data input (``din0[2]`` of the first FIFO bank's
 upper macro) reached by 690 um of met5 from its driver, which stayed over the
 rule with 45 diodes beside the pin and 11 more in each round. A repair with a
@@ -773,7 +775,9 @@ that they moved left 10 nets over it after the next route. The top's ECO
 therefore first buffers every macro input that the antenna check lists
 (``flow/scripts/eco_lemhi_roc.tcl``), with a ``buf_4`` just outside the macro
 edge beside the pin, so that only the buffer's short wire reaches the pin, and
-repairs the rest without a margin.
+repairs the rest without a margin. In the release run it buffered one SRAM
+address input (``addr0[7]`` of the relay buffer's upper macro), and the ECO
+routed in one run.
 
 ``make`` reruns a stage, an ECO or a set of views only when the content of its
 inputs changes. A stage's stamp (in ``build/LEVEL/stamps/``) lists the settings

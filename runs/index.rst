@@ -306,7 +306,7 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 211,314
      - `release 1.1 <release-1.1.rst>`_
-   * - release 2.0
+   * - release 2.0, first run
      - dc2500e, 23204a0, 0bb1d34
      - channel_group
      - GDS, ECO, sign-off PASS, spares
@@ -317,7 +317,7 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 255,030
      - `release 2.0 <release-2.0.rst>`_
-   * - release 2.0
+   * - release 2.0, first run
      - dc2500e, 0bb1d34
      - lemhi_roc
      - GDS, ECO, sign-off PASS, spares
@@ -327,4 +327,26 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 0
      - 216,494
+     - `release 2.0 <release-2.0.rst>`_
+   * - release 2.0
+     - d051f42
+     - channel_group
+     - GDS, ECO, sign-off PASS, spares (databases equal to the first run's)
+     - +0.113
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 255,030
+     - `release 2.0 <release-2.0.rst>`_
+   * - release 2.0
+     - d051f42
+     - lemhi_roc
+     - GDS, ECO, sign-off PASS, release PASS, spares, own SRAM clock nets
+     - +0.178
+     - 0.00
+     - +0.059
+     - 0
+     - 0
+     - 216,528
      - `release 2.0 <release-2.0.rst>`_

@@ -8,7 +8,108 @@ grid are those of release 1.1.
 The run
 -------
 
-The release was built in a clean clone of main at /work/r20, beside the specification's locked limits so that the
+The release was built at commit d051f42 in a clean clone of main at /work/r21, beside the specification's locked
+limits so that the lock check applied, with an empty build/ folder (a link to an empty folder under /var/cache) and
+NUM_CORES=6. ``make -j2 signoff SIGNOFF_ARGS=--record`` was started once, at 09:01, and ended at 11:15 with status 0.
+Nothing was run by hand in the clone before its end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ended
+     - step
+   * - 09:27
+     - ``channel_group`` routed (6_final.odb)
+   * - 09:35
+     - the partition's ECO and its GDS
+   * - 09:43
+     - ``signoff run signoff/channel_group.toml --record``: SIGNOFF PASS
+   * - 09:48
+     - the top's tree (4_cts.odb)
+   * - 10:21
+     - the top routed (6_final.odb)
+   * - 10:28
+     - the top's ECO in one run (one SRAM address input buffered for its antenna ratio, two cells and four nets),
+       and its GDS
+   * - 10:41
+     - ``signoff run signoff/lemhi_roc.toml --record``: SIGNOFF PASS; the scan, reset, counter and wrap simulations
+       beside it
+   * - 11:14
+     - ``signoff run signoff/lemhi_roc.toml --release``: SIGNOFF PASS; beside it flat timing, the clock report, the
+       target checks, the worst paths and the spare report with their self-tests, then ``make handoff`` and its
+       self-test
+
+The partition's databases are equal byte for byte to those of the first run (below), and so is the top's placed
+database: commit d051f42 changes only the top's clock tree. After the run, in the same clone: ``make pins-compare``
+against release 1.1's LEF files, ``make pins-selftest`` and ``make spare-pictures``. Release 2.0 is the commit
+that records this run; its later commits change documents and records only.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - configuration
+     - verdict
+   * - ``signoff/channel_group.toml``
+     - SIGNOFF PASS, 28 checks, lock passed
+   * - ``signoff/lemhi_roc.toml``
+     - SIGNOFF PASS, 31 checks, lock passed (levels, faults, goals included)
+   * - ``signoff/lemhi_roc.toml --release``
+     - SIGNOFF PASS, 32 checks (the record check compared 19 figures with runs/signoff.csv as the top's run had written it)
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  electrical   19 of 19 items passed, 247 s
+   PASS  slack        48 of 48 items passed, 247 s
+   PASS  clocks       10 of 10 items passed, 290 s
+   PASS  antenna      1 of 1 items passed, 96 s
+   PASS  lvs          12 of 12 items passed, 444 s
+   PASS  drc          3 of 3 items passed, 721 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 46 s
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS lemhi_roc: 31 passed; not applicable: frozen, rebuilt, record
+
+Own checks
+----------
+
+Every own check of ``make signoff`` passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``scan-sim-channel_group``, ``scan-sim-lemhi_roc``
+     - SCAN PASS: 5,660 flops (32 spares) in the partition's two chains, 26,245 (172 spares) in the block's eight
+   * - ``reset-sim-*``, ``sim-selftest``
+     - RESET PASS at both levels, RTL and netlist; the self-test fails on its broken inputs
+   * - ``counter-test``, ``counter-selftest``
+     - COUNTER PASS; fails on a saturating HIT_WRITES and on a wrapping RELAY_DROP
+   * - ``wrap-test``, ``wrap-selftest``
+     - BENCH PASS across the wrap; fails on a saturating HIT_WRITES
+   * - ``flat-timing``
+     - FLAT TIMING PASS, 6 sessions
+   * - ``clock-report``
+     - CLOCK REPORT PASS, 6 sessions: worst tree pin 0.408 / 0.270 / 0.186 ns and worst clock pin 0.178 / 0.115 /
+       0.082 ns at ss / tt / ff (a receive-queue register); the six SRAM ``clk0`` pins 0.109 to 0.123 ns at ss and
+       0.068 to 0.075 ns at tt
+   * - ``check-targets``, ``targets-selftest``
+     - TARGETS PASS (the clock-path limit found at 0.5 ns, worst tree pin 0.408 ns); the self-test saw 67 of 67 failures
+   * - ``worst-paths``, ``worst-paths-selftest``
+     - PASS, 36 paths; 7 of 7 outcomes seen
+   * - ``spare-report``, ``spare-selftest``
+     - SPARES PASS at both levels; each planted fault (coverage, gated clock, outside a chain, untied input, off its supply) fails its level and no other check
+   * - ``handoff``, ``handoff-selftest``
+     - HANDOFF PASS (plain sta on the hand-off SDC within the flat figures, netlists tied to the LVS database, shift Liberty, chain file); HANDOFF SELFTEST PASS
+
+The first run
+-------------
+
+The first run was built in a clean clone of main at /work/r20, beside the specification's locked limits so that the
 lock check applied, with an empty build/ folder (a link to an empty folder under /var/cache) and NUM_CORES=6.
 ``make -j2 signoff SIGNOFF_ARGS=--record`` was started eight times. Each start reused by their content stamps the
 stages whose inputs had not changed, and every change between starts was to the ECO stage or to the order of the
@@ -55,8 +156,8 @@ repeated only the ECO stages and what follows them.
        in the same clone (below)
 
 The databases of the partition are the same in every start (netlist and DEF equal byte for byte). The top's routed
-database is the same in every start, and its ECO database comes from commit 0bb1d34. Release 2.0 is the commit
-that records this run. Its later commits change documents and records only, except cf9a8f7, which makes the target
+database is the same in every start, and its ECO database comes from commit 0bb1d34. Its records were committed
+as 8fc8a9e. Its later commits change documents and records only, except cf9a8f7, which makes the target
 check find the clock-path limit in the file that the SDCs source, the commit that makes the release target
 wait for the top's report instead of running its sign-off again (f17a2d0), and a comment in the ECO script.
 
@@ -67,69 +168,19 @@ been written anew), ``make handoff handoff-selftest``, and ``signoff run signoff
 release run, started beside the partition's run, stopped on the partition's sign-off folder being empty
 (``nothing shows that this macro is clean``) and was run again once the partition's run had ended.
 
-Verdicts
---------
+Its verdicts were those of the release run: SIGNOFF PASS for ``channel_group`` (28 checks) and ``lemhi_roc`` (31),
+and ``--release`` PASS on ``lemhi_roc`` (32). Every own check passed but the clock report.
 
-.. list-table::
-   :header-rows: 1
-
-   * - configuration
-     - verdict
-   * - ``signoff/channel_group.toml``
-     - SIGNOFF PASS, 28 checks, lock passed
-   * - ``signoff/lemhi_roc.toml``
-     - SIGNOFF PASS, 31 checks, lock passed (levels, faults, goals included)
-   * - ``signoff/lemhi_roc.toml --release``
-     - SIGNOFF PASS, 32 checks (the record check compared 19 figures with runs/signoff.csv as the top's run had written it)
-
-.. code-block:: text
-
-   PASS  lock         2 of 2 items passed, 0 s
-   PASS  electrical   19 of 19 items passed, 125 s
-   PASS  slack        48 of 48 items passed, 125 s
-   PASS  antenna      1 of 1 items passed, 158 s
-   PASS  lvs          12 of 12 items passed, 571 s
-   PASS  drc          3 of 3 items passed, 755 s
-   PASS  faults       1 of 1 items passed, 51 s
-   N/A   record       17 figures were written to runs/signoff.csv, not compared
-   SIGNOFF PASS lemhi_roc: 31 passed; not applicable: frozen, rebuilt, record
-
-Own checks
-----------
-
-.. list-table::
-   :header-rows: 1
-
-   * - check
-     - result
-   * - ``scan-sim-channel_group``, ``scan-sim-lemhi_roc``
-     - SCAN PASS: 5,660 flops (32 spares) in the partition's two chains, 26,245 (172 spares) in the block's eight
-   * - ``reset-sim-*``, ``sim-selftest``
-     - RESET PASS at both levels, RTL and netlist; the self-test fails on its broken inputs
-   * - ``counter-test``, ``counter-selftest``
-     - COUNTER PASS; fails on a saturating HIT_WRITES and on a wrapping RELAY_DROP
-   * - ``wrap-test``, ``wrap-selftest``
-     - BENCH PASS across the wrap; fails on a saturating HIT_WRITES
-   * - ``flat-timing``
-     - FLAT TIMING PASS, 6 sessions
-   * - ``clock-report``
-     - **FAIL**: ``clock_pin_slew`` 0.200 ns at tt on ``u_hit_fifo.g_bank[1].u_sram_high.u_macro/clk0``, against the
-       project's 150 ps. Every other clock check passes in all six sessions, ``clock_tree_slew`` included
-   * - ``check-targets``, ``targets-selftest``
-     - TARGETS PASS (the clock-path limit found at 0.5 ns, worst tree pin 0.388 ns); the self-test saw 67 of 67 failures, ``clock_tree_slew`` on a 1 ps limit among them
-   * - ``worst-paths``, ``worst-paths-selftest``
-     - PASS, 36 paths; 7 of 7 outcomes seen
-   * - ``spare-report``, ``spare-selftest``
-     - SPARES PASS at both levels; each planted fault (coverage, gated clock, outside a chain, untied input, off its supply) fails its level and no other check
-   * - ``handoff``, ``handoff-selftest``
-     - HANDOFF PASS (plain sta on the hand-off SDC within the flat figures, netlists tied to the LVS database, shift Liberty, chain file); HANDOFF SELFTEST PASS
-
-The clock report's failure comes from the slew repair. The tree builder's net that fed ``clk0`` of that SRAM was
-over its aim, and its loads were split in two halves, so the SRAM clock pin shares a ``clkbuf_16`` with 12
-registers (net ``clock_slew_1_net6319``). The SRAM padding that follows adds no buffer there, because the pin
-already arrives late enough. The pin sees 0.309, 0.200 and 0.141 ns at ss, tt and ff. The sign-off's own clocks
-check leaves macro pins out and passes at 110 ps. A fix gives each SRAM clock pin a net of its own before the
-padding, which changes the top's clock tree, and waits for the next base.
+The first run's clock report failed. The slew repair had split the tree builder's net that fed both SRAMs of the
+second FIFO bank, and placed each new ``clkbuf_16`` at the centre of its only load, the macro. Legalised just
+above the macro's north edge, each buffer stood about 390 um (Manhattan) from the ``clk0`` pin near the macro's
+north-west corner. Each ``clk0`` was the single sink of a long net
+(``clock_slew_1_net6319`` with 11 antenna diodes, ``clock_slew_2_net6320`` with 33), and the SRAM padding added no
+buffer, because both pins already arrived late enough. The pins saw 0.309, 0.200 and 0.141 ns at ss, tt and ff,
+against the project's 150 ps at tt. (The first version of this record said that the pin shared its buffer with 12
+registers; the database shows that it did not.) Commit d051f42 places a split buffer by a macro's pin, and gives a
+``clk0`` that shares its net a ``clkbuf_2`` of its own; in the release run every SRAM ``clk0`` is the single sink
+of a buffer beside it.
 
 Changes
 -------
@@ -164,15 +215,17 @@ The plan, section Spare cells, derives the grid and the cluster.
      - 720
      - 44 (two of them resized to ``sdfrtp_2``)
      - 108
-     - 5.24% of 16,641
+     - 5.24% of 16,647
      - 40 / 100 over 3,569 registers
 
 **Clock-tree slew.** Every mode's SDC sets ``set_max_transition -clock_path 0.5``. ``flow/scripts/clock_slew.tcl``
 repairs each tree on the placement estimate to 0.35 ns inside and 0.25 ns at sinks (the build aims of 0.4 and 0.3
 ns less 0.05 ns for extraction), first with a larger driver and then by splitting a net's loads behind two
 ``clkbuf_16``, a whole level of the tree builder's buffers at a time. In the partition it split the 16 nets of one
-level of the free register tree. At the top it split the 32 nets of one level of the core register tree, the two
-nets of the SRAMs' macro tree and the nets that fed three SRAM clock pins. Each FIFO capture gate is held at the
+level of the free register tree. At the top it split the 32 nets of one level of the core register tree, two nets
+of the next level up and the nets that fed two pairs of SRAM clock pins. Each SRAM ``clk0`` then ends as the only
+sink of a buffer beside it (plan, section Clock tree); two of them, the relay buffer's, had shared a net and were
+given their own buffers. Each FIFO capture gate is held at the
 centroid of its registers, where the tree builder had moved it after its branch was built, and has a chain of its
 own from the tap with a ``clkbuf_8`` at least every 300 um. Its last buffers stand beside the gate.
 
@@ -187,18 +240,18 @@ own from the tap with a ``clkbuf_8`` at least every 300 um. Its last buffers sta
    * - ss_100C_1v60
      - 1.072
      - 1.072 (31 antenna diodes)
-     - 0.065 / 0.068
-     - 0.346 / 0.347
+     - 0.065 / 0.069
+     - 0.349 / 0.351
    * - tt_025C_1v80
      - 0.628
      - 0.628
      - 0.038 / 0.040
-     - 0.215 / 0.216
+     - 0.217 / 0.219
    * - ff_n40C_1v95
      - 0.444
      - 0.444
      - 0.027 / 0.028
-     - 0.153 / 0.154
+     - 0.154 / 0.155
 
 **ECO routing.** The top's ECO stopped with DRT-1231 on the reset pin of ``u_config_unit.counter[40]``, with nothing
 changed near it. An incremental route of the unchanged routed top stops the same way, while the pin access of the
@@ -207,8 +260,9 @@ antenna rule. In a new session with that flop's six nets unrouted the route left
 top already had: ``net6269``, 690 um of met5 from a ``buf_12`` to ``din0[2]`` of the first FIFO bank's upper macro,
 which kept over the rule with 45 diodes beside the pin and 11 more in each round. The ECO now ends with status 3 on
 DRT-1231 and the make rule runs it again with the listed cell's nets unrouted, and the top's ECO first buffers every
-macro input that the antenna check lists (``flow/scripts/eco_lemhi_roc.tcl``). The release ECO buffered ``din0[2]``,
-ran twice and ended with no antenna violation.
+macro input that the antenna check lists (``flow/scripts/eco_lemhi_roc.tcl``). The first run's ECO buffered
+``din0[2]``, ran twice and ended with no antenna violation. The release run's ECO buffered ``addr0[7]`` of the relay
+buffer's upper SRAM (net6130), ran once and ended with none.
 
 Release 1.1 against release 2.0
 -------------------------------
@@ -221,63 +275,85 @@ report on both levels with the sign-off's parasitics. Release 1.1's top is the E
 
    * - figure
      - release 1.1
-     - release 2.0
+     - release 2.0, first run (0bb1d34)
+     - release 2.0 (d051f42)
    * - setup slack at ss, partition / top / flat (ns)
      - +0.138 / +0.270 / +0.117
      - +0.113 / +0.120 / +0.027
+     - +0.113 / +0.178 / +0.042
    * - hold slack at ff, partition / top / flat (ns)
      - +0.053 / +0.013 / +0.035
      - +0.051 / +0.057 / +0.035
+     - +0.051 / +0.059 / +0.041
    * - worst clock-tree pin at ss / tt / ff (ns)
      - 1.072 / 0.628 / 0.444
      - 0.388 / 0.253 / 0.174
+     - 0.408 / 0.270 / 0.186
    * - worst sink clock pin at ss / tt / ff (ns)
      - 0.197 / 0.126 / 0.093
      - 0.309 / 0.200 / 0.141
+     - 0.178 / 0.115 / 0.082
    * - partition clock pins at ss (ns)
      - 2.051 to 2.078
      - 2.253 to 2.263
+     - 2.176 to 2.221
    * - insertion inside a partition / from the block pin, ss (ns)
      - 2.543 / 4.899
      - 2.640 / 5.051
+     - 2.642 / 5.049
    * - skew inside a partition / over the block, ss (ns)
      - 0.265 / 0.572
      - 0.440 / 0.625
+     - 0.440 / 0.671
    * - placed cells, partition / top
      - 19,772 / 19,673
      - 20,606 / 19,982
+     - 20,606 / 19,977
    * - cell area, partition / top (um2)
      - 247,323 / 211,314
      - 255,030 / 216,494
+     - 255,030 / 216,528
    * - utilization, partition / top (%)
      - 59.3 / 71.0
+     - 61.1 / 71.1
      - 61.1 / 71.1
    * - power, partition / top (mW)
      - 13.80 / 107.24
      - 14.82 / 113.80
+     - 14.82 / 113.74
    * - hold buffers, partition / top (% of cell area)
      - 0.64 / 0.39
      - 2.00 / 0.38
+     - 2.00 / 0.36
    * - spare cells, partition / top
      - none
+     - 400 / 872
      - 400 / 872
    * - fewest spare gates within 300 / 600 um of a register
      - none
      - 40 / 160 (partition), 40 / 100 (top)
+     - 40 / 160 (partition), 40 / 100 (top)
    * - mutants, both levels
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
+     - 30 of 30, 20 of 20
 
-The top's setup margin fell from +0.270 to +0.120 ns and flat setup from +0.117 to +0.027 ns, both on the relay
-output ``relay_tx[1]``, which counts from the mean arrival of the top's registers. Its cause was not analysed. Power rose by 6 mW, 4 of it in the SRAMs' estimate and 2 in the clock
-tree. The partition's hold buffers rose from 0.64 to 2.00% of its area, and its skew from 0.265 to 0.440 ns, with
+The first run's worst sink clock pin was the SRAM ``clk0`` above; in the release run it is a register's. The top's
+setup margin and flat setup are narrowest on the relay outputs (``relay_tx[3]`` here, ``relay_tx[1]`` in the first
+run), which count from the mean arrival of the top's registers. Each relay output path carries three
+``dlygate4sd3_1`` delay cells and the port's ``buf_1`` hold cell, 4.1 ns at ss, which hold repair put in for the
+neighbour chip's hold window (a minimum output delay of -1.5 ns) at ff; the last delay cell drives the 0.05 pF net
+of the output buffer in 1.6 ns. The setup margin there follows how much delay hold repair added (read in this
+run's flat report; release 1.1's paths were not read again). Power rose by 6.5 mW; in the first run 4 of its 6 mW
+were in the SRAMs' estimate and 2 in the clock tree. The partition's hold buffers rose from 0.64 to 2.00% of its area, and its skew from 0.265 to 0.440 ns, with
 the extra level of its free register tree.
 
 Pins
 ----
 
-``scripts/compare_pins.py`` compared the hand-off LEF of the top and the partition's LEF with those of the
-release 1.1 run, whose hand-off and view folders were still on the build machine. ``make pins-compare
+After the release run, ``make pins-compare`` (``scripts/compare_pins.py``) compared the hand-off LEF of the top and
+the partition's LEF with those of the release 1.1 run, whose hand-off and view folders were still on the build
+machine, and ``make pins-selftest`` saw the comparison fail on a clock pin made 1 um taller. ``make pins-compare
 PINS_BEFORE=DIR`` repeats the comparison against any folder with both LEF files, for example one built at release
 1.1's commit b0e4fc5 (not done here):
 
@@ -294,8 +370,9 @@ Worst paths
 -----------
 
 The three worst setup (ss) and hold (ff) paths of each level's sign-off in each mode and of flat timing are in
-`release-2.0-paths.txt <release-2.0-paths.txt>`_. Flat setup is narrowest on ``relay_tx[1]`` (+0.027 ns), flat
-hold on ``afe_comp[33]`` into a DAC register of ``u_group2`` (+0.035 ns). The relay outputs hold by 0.084 ns at ff.
+`release-2.0-paths.txt <release-2.0-paths.txt>`_ (release run). Flat setup is narrowest on ``relay_tx[3]``
+(+0.042 ns), flat hold on ``afe_comp[49]`` into a DAC register of ``u_group3`` (+0.041 ns). The relay outputs hold
+by 0.096 ns at ff.
 
 Spares
 ------
@@ -311,12 +388,17 @@ The partition's clusters (magenta) over its routed placement, and the top's:
 What failed or went unchecked
 -----------------------------
 
-- The clock report fails on the SRAM clock pin above (0.200 ns at tt against the project's 150 ps), so ``make
-  signoff`` did not end with every own check passing.
-- The plan's clock aims are missed at ss and are restated in the plan from the built trunk: partition pins at 2.25
-  ns, sinks 4.43 to 5.05 ns.
+- Nothing failed in the release run. Its first run's clock report failed on two SRAM clock pins (0.200 ns at tt
+  against the project's 150 ps), which commit d051f42 mended; that run took eight starts and was finished by hand
+  (above).
+- The relay buffer's upper capture gate's ``CLK`` reaches 0.408 ns at ss, 8 ps over the 0.4 ns to which the trees
+  are built inside, and under the SDC's 0.5 ns limit. The repair reads the placement estimate, which stayed under
+  its 0.35 ns aim there.
+- The plan's clock aims are missed at ss and are restated in the plan from the built trunk: partition pins at 2.2
+  ns within 0.1 ns, sinks 4.35 to 5.1 ns (this run: 2.18 to 2.22 and 4.38 to 5.05 ns). Why the partition pins came
+  0.04 to 0.08 ns earlier than in the first run, on the same trunk and placement, was not analysed.
 - The top carries 5.24% spares, not the plan's 3%, because its registers lie along two 2,700 um rows.
 - Four of the top's eight chains end on a spare flop, whose reset is tied off. The chain's output is then known
   one clock after reset, since D is tied low. The four-state reset simulation passes.
-- ``make signoff`` ran the levels' sign-off again in its second phase (a prerequisite of the release target) and
-  was stopped; the release run, the spare checks, the target checks and the hand-off were then run by hand.
+- The pin comparison used release 1.1's LEF files as its run left them on the build machine; a rebuild of release
+  1.1's floorplan from commit b0e4fc5 was not made.
