@@ -134,6 +134,52 @@ foreach inst [$block getInsts] {
 
 repair_clock_slew
 
+# long clock nets of one load
+# The tree builder joins each of the relay buffer's two capture gates, at
+# opposite ends of the die, to a clkbuf_16 about 930 um away by one net. The
+# placement estimate kept that net under its aim, and extraction put the
+# gate's CLK at 0.408 ns at ss, over the 0.4 ns to which the trees are built
+# inside. A net of the tree builder or of the slew repair whose one load lies
+# more than LEMHI_CAPTURE_SPAN (Manhattan) from its driver gets clkbuf_16
+# repeaters at even steps between them, before the balancing below.
+proc repeat_long_clock_nets {span} {
+  set added 0
+  foreach driver [clock_tree_drivers] {
+    set inst [$driver getInst]
+    if {![regexp {^(clkbuf_|clock_slew_)} [$inst getName]]} continue
+    set net [$driver getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    lassign [centre [$inst getBBox]] x0 y0
+    lassign [centre [load_box $load]] x1 y1
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set count [expr {int(ceil($length / $span)) - 1}]
+    if {$count < 1} continue
+    set load_name "[[$load getInst] getName]/[[$load getMTerm] getName]"
+    set target $load
+    for {set k $count} {$k >= 1} {incr k -1} {
+      set f [expr {double($k) / ($count + 1)}]
+      insert_buffer -net [get_nets [$net getName]] -load_pins [get_pins "[[$target getInst] getName]/[[$target getMTerm] getName]"] \
+        -buffer_cell sky130_fd_sc_hd__clkbuf_16 -location [list [expr {$x0 + $f * ($x1 - $x0)}] [expr {$y0 + $f * ($y1 - $y0)}]] \
+        -buffer_name clock_repeat_[incr added] -net_name clock_repeat_${added}_net
+      set repeater ""
+      foreach iterm [[$target getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { set repeater [$iterm getInst] }
+      }
+      if {$repeater eq ""} { error "clock repeat: no driver on the net of $load_name" }
+      set target [$repeater findITerm A]
+    }
+    puts [format "clock repeat: %s %.0f um from %s, now behind %d clkbuf_16" $load_name $length [$inst getName] $count]
+  }
+  update_clock_slews
+  puts "clock repeat: $added buffers added"
+}
+repeat_long_clock_nets $::env(LEMHI_CAPTURE_SPAN)
+
 # padding against the partitions' registers
 # A chain is a global list of buffer names, the last of which drives the
 # sinks. A stage is added or taken off at its end.
