@@ -411,20 +411,20 @@ bracket that belongs to a flattened name is escaped (``g_channel\[0\]``).
 Files
 -----
 
-.. list-table:: Hand-off files of release 2.0 (databases from commit d051f42)
+.. list-table:: Hand-off files of release 2.0 (databases from commit 528fade)
    :header-rows: 1
 
    * - File
      - Size (bytes)
      - Contents
    * - ``lemhi_roc.gds``
-     - 99,017,458
+     - 99,234,908
      - Layout with the partitions and the SRAMs merged in
    * - ``lemhi_roc.lef``
      - 196,902
      - Abstract: outline, pins, obstructions on met1 to met5
    * - ``lemhi_roc_func_slow.lib``
-     - 1,139,887
+     - 1,139,890
      - Timing model at ss_100C_1v60, functional mode
    * - ``lemhi_roc_func_typical.lib``
      - 1,139,814
@@ -433,7 +433,7 @@ Files
      - 1,139,812
      - Timing model at ff_n40C_1v95, functional mode
    * - ``lemhi_roc_shift_slow.lib``
-     - 1,140,829
+     - 1,140,832
      - Timing model at ss_100C_1v60, scan shift
    * - ``lemhi_roc_shift_typical.lib``
      - 1,140,756
@@ -442,13 +442,13 @@ Files
      - 1,140,754
      - Timing model at ff_n40C_1v95, scan shift
    * - ``lemhi_roc.v``
-     - 3,076,803
+     - 3,097,187
      - Final netlist of the top, with ``channel_group`` and the SRAMs as instances
    * - ``channel_group.v``
      - 4,383,876
      - Final netlist of the partition
    * - ``lemhi_roc_slow.spef``, ``lemhi_roc_typical.spef``, ``lemhi_roc_fast.spef``
-     - 28,205,019, 27,897,482 and 27,621,494
+     - 28,379,357, 28,072,310 and 27,784,170
      - Parasitics of the top at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95
    * - ``channel_group_slow.spef``, ``channel_group_typical.spef``, ``channel_group_fast.spef``
      - 26,684,431, 26,512,519 and 26,394,715
@@ -466,7 +466,7 @@ Files
      - 1,183,664 and 1,186,487 in seven files each
      - Views of the partition in each mode that the Liberty sessions read, with their logs
    * - ``reference/``
-     - 16,360,192 in eight files
+     - 16,361,388 in eight files
      - Distance of every register clock pin from the mean, and the choice of the reference pin
    * - ``logs/``
      - 45,853 in 14 files

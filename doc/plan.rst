@@ -427,6 +427,14 @@ stages. In the first run of release 2.0 the split had left two FIFO SRAMs'
 ``clk0`` on long ``clkbuf_16`` nets at 0.200 ns at tt, over the 150 ps that
 the project holds every clock pin to.
 
+A net of the tree builder or of the slew repair whose one load lies more than
+300 um (Manhattan, ``LEMHI_CAPTURE_SPAN``) from its driver gets ``clkbuf_16``
+repeaters at even steps between them, before the chains are balanced. The
+tree builder joins each relay capture gate, at opposite ends of the die, to a
+``clkbuf_16`` about 930 um away; the placement estimate kept such a net under
+its aim, and extraction put the gate's ``CLK`` at 0.408 ns at ss in the second
+run of release 2.0. With three repeaters on each it is 0.13 ns.
+
 .. list-table:: Insertion delay and skew at the slow corner, from the block pin
    :header-rows: 1
    :widths: 46 30 24
@@ -464,16 +472,16 @@ insertion delay.
 The built trunk does not reach these aims, which came from wire and buffer
 estimates before the floorplan. Through the trunk's repeaters up the 900 um
 corridor and the H-tree's three ``clkbuf_16`` stages, the partition clock pins
-arrive at 2.18 to 2.22 ns at ss in release 2.0 (2.25 to 2.26 ns in its first
-run, whose top was routed from the same placement with another clock tree at
-the SRAMs, and 2.05 ns in release 1.1, before the capture branches and the
-slew repair changed the tree; neither difference was split between trunk and
-H-tree). The partition trees take 2.2 to 2.65 ns behind their pins, and the
-block's sinks span 4.38 to 5.05 ns, skew 0.67 ns. The aims are therefore
-restated from the trunk as built: partition pins at 2.2 ns within 0.1 ns,
-sinks at 4.35 to 5.1 ns. The limits (6.0 ns of insertion, 0.8 ns of skew over
-the block and 0.6 ns inside a partition) hold with 0.95, 0.13 and 0.16 ns to
-spare.
+arrive at 2.21 to 2.24 ns at ss in release 2.0 (2.25 to 2.26 and 2.18 to
+2.22 ns in its two earlier runs, whose tops were routed from the same
+placement with other clock trees at the SRAMs and the relay gates, and 2.05 ns
+in release 1.1, before the capture branches and the slew repair changed the
+tree; none of these differences was split between trunk and H-tree). The
+partition trees take 2.2 to 2.65 ns behind their pins, and the block's sinks
+span 4.41 to 5.07 ns, skew 0.67 ns. The aims are therefore restated from the
+trunk as built: partition pins at 2.2 ns within 0.1 ns, sinks at 4.35 to 5.1
+ns. The limits (6.0 ns of insertion, 0.8 ns of skew over the block and 0.6 ns
+inside a partition) hold with 0.93, 0.13 and 0.16 ns to spare.
 
 
 Power grid

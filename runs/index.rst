@@ -328,7 +328,7 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 216,494
      - `release 2.0 <release-2.0.rst>`_
-   * - release 2.0
+   * - release 2.0, second run
      - d051f42
      - channel_group
      - GDS, ECO, sign-off PASS, spares (databases equal to the first run's)
@@ -339,7 +339,7 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 255,030
      - `release 2.0 <release-2.0.rst>`_
-   * - release 2.0
+   * - release 2.0, second run
      - d051f42
      - lemhi_roc
      - GDS, ECO, sign-off PASS, release PASS, spares, own SRAM clock nets
@@ -349,4 +349,26 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 0
      - 216,528
+     - `release 2.0 <release-2.0.rst>`_
+   * - release 2.0
+     - 528fade
+     - channel_group
+     - GDS, ECO, sign-off PASS, spares (databases equal to the first run's)
+     - +0.113
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 255,030
+     - `release 2.0 <release-2.0.rst>`_
+   * - release 2.0
+     - 528fade
+     - lemhi_roc
+     - GDS, ECO, sign-off PASS, release PASS, spares, own SRAM clock nets, repeaters on long clock nets
+     - +0.168
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 217,377
      - `release 2.0 <release-2.0.rst>`_

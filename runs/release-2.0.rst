@@ -8,9 +8,9 @@ grid are those of release 1.1.
 The run
 -------
 
-The release was built at commit d051f42 in a clean clone of main at /work/r21, beside the specification's locked
+The release was built at commit 528fade in a clean clone of main at /work/r22, beside the specification's locked
 limits so that the lock check applied, with an empty build/ folder (a link to an empty folder under /var/cache) and
-NUM_CORES=6. ``make -j2 signoff SIGNOFF_ARGS=--record`` was started once, at 09:01, and ended at 11:15 with status 0.
+NUM_CORES=6. ``make -j2 signoff SIGNOFF_ARGS=--record`` was started once, at 11:29, and ended at 13:32 with status 0.
 Nothing was run by hand in the clone before its end.
 
 .. list-table::
@@ -18,29 +18,29 @@ Nothing was run by hand in the clone before its end.
 
    * - ended
      - step
-   * - 09:27
+   * - 11:52
      - ``channel_group`` routed (6_final.odb)
-   * - 09:35
+   * - 12:00
      - the partition's ECO and its GDS
-   * - 09:43
+   * - 12:07
      - ``signoff run signoff/channel_group.toml --record``: SIGNOFF PASS
-   * - 09:48
+   * - 12:10
      - the top's tree (4_cts.odb)
-   * - 10:21
+   * - 12:40
      - the top routed (6_final.odb)
-   * - 10:28
-     - the top's ECO in one run (one SRAM address input buffered for its antenna ratio, two cells and four nets),
+   * - 12:47
+     - the top's ECO in one run (one SRAM address input buffered for its antenna ratio, one cell and two nets),
        and its GDS
-   * - 10:41
+   * - 13:00
      - ``signoff run signoff/lemhi_roc.toml --record``: SIGNOFF PASS; the scan, reset, counter and wrap simulations
-       beside it
-   * - 11:14
+       beside it (the block's scan shift ended at 13:13)
+   * - 13:32
      - ``signoff run signoff/lemhi_roc.toml --release``: SIGNOFF PASS; beside it flat timing, the clock report, the
        target checks, the worst paths and the spare report with their self-tests, then ``make handoff`` and its
        self-test
 
-The partition's databases are equal byte for byte to those of the first run (below), and so is the top's placed
-database: commit d051f42 changes only the top's clock tree. After the run, in the same clone: ``make pins-compare``
+The partition's databases are equal byte for byte to those of the two earlier runs (below), and so is the top's
+placed database: commits d051f42 and 528fade change only the top's clock tree. After the run, in the same clone: ``make pins-compare``
 against release 1.1's LEF files, ``make pins-selftest`` and ``make spare-pictures``. Release 2.0 is the commit
 that records this run; its later commits change documents and records only.
 
@@ -62,14 +62,14 @@ Verdicts
 .. code-block:: text
 
    PASS  lock         2 of 2 items passed, 0 s
-   PASS  electrical   19 of 19 items passed, 247 s
-   PASS  slack        48 of 48 items passed, 247 s
-   PASS  clocks       10 of 10 items passed, 290 s
-   PASS  antenna      1 of 1 items passed, 96 s
-   PASS  lvs          12 of 12 items passed, 444 s
-   PASS  drc          3 of 3 items passed, 721 s
+   PASS  antenna      1 of 1 items passed, 188 s
+   PASS  electrical   19 of 19 items passed, 235 s
+   PASS  slack        48 of 48 items passed, 235 s
+   PASS  clocks       10 of 10 items passed, 334 s
+   PASS  lvs          12 of 12 items passed, 438 s
+   PASS  drc          3 of 3 items passed, 715 s
    PASS  levels       1 of 1 items passed, 0 s
-   PASS  faults       1 of 1 items passed, 46 s
+   PASS  faults       1 of 1 items passed, 52 s
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS lemhi_roc: 31 passed; not applicable: frozen, rebuilt, record
 
@@ -94,11 +94,12 @@ Every own check of ``make signoff`` passed.
    * - ``flat-timing``
      - FLAT TIMING PASS, 6 sessions
    * - ``clock-report``
-     - CLOCK REPORT PASS, 6 sessions: worst tree pin 0.408 / 0.270 / 0.186 ns and worst clock pin 0.178 / 0.115 /
-       0.082 ns at ss / tt / ff (a receive-queue register); the six SRAM ``clk0`` pins 0.109 to 0.123 ns at ss and
-       0.068 to 0.075 ns at tt
+     - CLOCK REPORT PASS, 6 sessions: worst tree pin 0.364 / 0.228 / 0.162 ns at ss / tt / ff (inside a
+       partition's register tree; 0.353 ns at ss in the top's own tree) and worst clock pin 0.179 / 0.114 / 0.082 ns
+       (a receive-queue register); the six SRAM ``clk0`` pins 0.109 to 0.127 ns at ss and 0.068 to 0.077 ns at tt;
+       the relay capture gates' ``CLK`` 0.133 and 0.118 ns at ss
    * - ``check-targets``, ``targets-selftest``
-     - TARGETS PASS (the clock-path limit found at 0.5 ns, worst tree pin 0.408 ns); the self-test saw 67 of 67 failures
+     - TARGETS PASS (the clock-path limit found at 0.5 ns, worst tree pin 0.364 ns); the self-test saw 67 of 67 failures
    * - ``worst-paths``, ``worst-paths-selftest``
      - PASS, 36 paths; 7 of 7 outcomes seen
    * - ``spare-report``, ``spare-selftest``
@@ -182,6 +183,23 @@ registers; the database shows that it did not.) Commit d051f42 places a split bu
 ``clk0`` that shares its net a ``clkbuf_2`` of its own; in the release run every SRAM ``clk0`` is the single sink
 of a buffer beside it.
 
+The second run
+--------------
+
+The second run was built at commit d051f42 in a clean clone at /work/r21, in the same way, with one start from
+09:01 to 11:15. It gave the same verdicts: SIGNOFF PASS for ``channel_group`` (28 checks) and ``lemhi_roc`` (31),
+``--release`` PASS on ``lemhi_roc`` (32, the record check comparing 19 figures), and every own check passing, the
+clock report included (SRAM clock pins 0.068 to 0.075 ns at tt). Its records were committed as 92ab86e. Its top's
+setup slack was +0.178 ns and hold +0.059 ns, flat setup +0.042 ns and hold +0.041 ns.
+
+In that run the relay buffer's upper capture gate's ``CLK`` reached 0.408 ns at ss, 8 ps over the 0.4 ns to which
+the trees are built inside. The tree builder had joined each of the two relay capture gates, at opposite ends of
+the die, to a ``clkbuf_16`` about 930 um away by one net, which the placement estimate kept under its aim.
+Commit 528fade puts ``clkbuf_16`` repeaters on every net of the tree builder or the slew repair whose one load lies
+over 300 um (Manhattan) from its driver, before the chains are balanced: three on each relay gate's net and two
+on the net of the first FIFO bank's lower SRAM (620 um). The relay capture chain then needed five stages in place
+of eight. In the release run the two gates' ``CLK`` see 0.133 and 0.118 ns at ss.
+
 Changes
 -------
 
@@ -225,7 +243,7 @@ ns less 0.05 ns for extraction), first with a larger driver and then by splittin
 level of the free register tree. At the top it split the 32 nets of one level of the core register tree, two nets
 of the next level up and the nets that fed two pairs of SRAM clock pins. Each SRAM ``clk0`` then ends as the only
 sink of a buffer beside it (plan, section Clock tree); two of them, the relay buffer's, had shared a net and were
-given their own buffers. Each FIFO capture gate is held at the
+given their own buffers. A net of one load over 300 um from its driver gets ``clkbuf_16`` repeaters (above). Each FIFO capture gate is held at the
 centroid of its registers, where the tree builder had moved it after its branch was built, and has a chain of its
 own from the tap with a ``clkbuf_8`` at least every 300 um. Its last buffers stand beside the gate.
 
@@ -240,18 +258,18 @@ own from the tap with a ``clkbuf_8`` at least every 300 um. Its last buffers sta
    * - ss_100C_1v60
      - 1.072
      - 1.072 (31 antenna diodes)
-     - 0.065 / 0.069
-     - 0.349 / 0.351
+     - 0.065 / 0.070
+     - 0.353 / 0.353
    * - tt_025C_1v80
      - 0.628
      - 0.628
-     - 0.038 / 0.040
-     - 0.217 / 0.219
+     - 0.038 / 0.041
+     - 0.218 / 0.218
    * - ff_n40C_1v95
      - 0.444
      - 0.444
-     - 0.027 / 0.028
-     - 0.154 / 0.155
+     - 0.027 / 0.029
+     - 0.155 / 0.155
 
 **ECO routing.** The top's ECO stopped with DRT-1231 on the reset pin of ``u_config_unit.counter[40]``, with nothing
 changed near it. An incremental route of the unchanged routed top stops the same way, while the pin access of the
@@ -261,8 +279,8 @@ top already had: ``net6269``, 690 um of met5 from a ``buf_12`` to ``din0[2]`` of
 which kept over the rule with 45 diodes beside the pin and 11 more in each round. The ECO now ends with status 3 on
 DRT-1231 and the make rule runs it again with the listed cell's nets unrouted, and the top's ECO first buffers every
 macro input that the antenna check lists (``flow/scripts/eco_lemhi_roc.tcl``). The first run's ECO buffered
-``din0[2]``, ran twice and ended with no antenna violation. The release run's ECO buffered ``addr0[7]`` of the relay
-buffer's upper SRAM (net6130), ran once and ended with none.
+``din0[2]``, ran twice and ended with no antenna violation. The ECOs of the second and the release run buffered
+``addr0[7]`` of the relay buffer's upper SRAM (net6130), ran once and ended with none.
 
 Release 1.1 against release 2.0
 -------------------------------
@@ -276,64 +294,80 @@ report on both levels with the sign-off's parasitics. Release 1.1's top is the E
    * - figure
      - release 1.1
      - release 2.0, first run (0bb1d34)
-     - release 2.0 (d051f42)
+     - release 2.0, second run (d051f42)
+     - release 2.0 (528fade)
    * - setup slack at ss, partition / top / flat (ns)
      - +0.138 / +0.270 / +0.117
      - +0.113 / +0.120 / +0.027
      - +0.113 / +0.178 / +0.042
+     - +0.113 / +0.168 / +0.044
    * - hold slack at ff, partition / top / flat (ns)
      - +0.053 / +0.013 / +0.035
      - +0.051 / +0.057 / +0.035
      - +0.051 / +0.059 / +0.041
+     - +0.051 / +0.051 / +0.035
    * - worst clock-tree pin at ss / tt / ff (ns)
      - 1.072 / 0.628 / 0.444
      - 0.388 / 0.253 / 0.174
      - 0.408 / 0.270 / 0.186
+     - 0.364 / 0.228 / 0.162
    * - worst sink clock pin at ss / tt / ff (ns)
      - 0.197 / 0.126 / 0.093
      - 0.309 / 0.200 / 0.141
      - 0.178 / 0.115 / 0.082
+     - 0.179 / 0.114 / 0.082
    * - partition clock pins at ss (ns)
      - 2.051 to 2.078
      - 2.253 to 2.263
      - 2.176 to 2.221
+     - 2.206 to 2.238
    * - insertion inside a partition / from the block pin, ss (ns)
      - 2.543 / 4.899
      - 2.640 / 5.051
      - 2.642 / 5.049
+     - 2.640 / 5.071
    * - skew inside a partition / over the block, ss (ns)
      - 0.265 / 0.572
      - 0.440 / 0.625
      - 0.440 / 0.671
+     - 0.440 / 0.665
    * - placed cells, partition / top
      - 19,772 / 19,673
      - 20,606 / 19,982
      - 20,606 / 19,977
+     - 20,606 / 20,248
    * - cell area, partition / top (um2)
      - 247,323 / 211,314
      - 255,030 / 216,494
      - 255,030 / 216,528
+     - 255,030 / 217,377
    * - utilization, partition / top (%)
      - 59.3 / 71.0
+     - 61.1 / 71.1
      - 61.1 / 71.1
      - 61.1 / 71.1
    * - power, partition / top (mW)
      - 13.80 / 107.24
      - 14.82 / 113.80
      - 14.82 / 113.74
+     - 14.82 / 113.83
    * - hold buffers, partition / top (% of cell area)
      - 0.64 / 0.39
      - 2.00 / 0.38
      - 2.00 / 0.36
+     - 2.00 / 0.37
    * - spare cells, partition / top
      - none
+     - 400 / 872
      - 400 / 872
      - 400 / 872
    * - fewest spare gates within 300 / 600 um of a register
      - none
      - 40 / 160 (partition), 40 / 100 (top)
      - 40 / 160 (partition), 40 / 100 (top)
+     - 40 / 160 (partition), 40 / 100 (top)
    * - mutants, both levels
+     - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
      - 30 of 30, 20 of 20
@@ -344,7 +378,7 @@ run), which count from the mean arrival of the top's registers. Each relay outpu
 ``dlygate4sd3_1`` delay cells and the port's ``buf_1`` hold cell, 4.1 ns at ss, which hold repair put in for the
 neighbour chip's hold window (a minimum output delay of -1.5 ns) at ff; the last delay cell drives the 0.05 pF net
 of the output buffer in 1.6 ns. The setup margin there follows how much delay hold repair added (read in this
-run's flat report; release 1.1's paths were not read again). Power rose by 6.5 mW; in the first run 4 of its 6 mW
+run's flat report; release 1.1's paths were not read again). Power rose by 6.6 mW; in the first run 4 of its 6 mW
 were in the SRAMs' estimate and 2 in the clock tree. The partition's hold buffers rose from 0.64 to 2.00% of its area, and its skew from 0.265 to 0.440 ns, with
 the extra level of its free register tree.
 
@@ -371,8 +405,8 @@ Worst paths
 
 The three worst setup (ss) and hold (ff) paths of each level's sign-off in each mode and of flat timing are in
 `release-2.0-paths.txt <release-2.0-paths.txt>`_ (release run). Flat setup is narrowest on ``relay_tx[3]``
-(+0.042 ns), flat hold on ``afe_comp[49]`` into a DAC register of ``u_group3`` (+0.041 ns). The relay outputs hold
-by 0.096 ns at ff.
+(+0.044 ns), flat hold on ``afe_comp[1]`` into a DAC register of ``u_group0`` (+0.035 ns). The relay outputs hold
+by 0.090 ns at ff.
 
 Spares
 ------
@@ -388,15 +422,14 @@ The partition's clusters (magenta) over its routed placement, and the top's:
 What failed or went unchecked
 -----------------------------
 
-- Nothing failed in the release run. Its first run's clock report failed on two SRAM clock pins (0.200 ns at tt
+- Nothing failed in the release run. The first run's clock report failed on two SRAM clock pins (0.200 ns at tt
   against the project's 150 ps), which commit d051f42 mended; that run took eight starts and was finished by hand
-  (above).
-- The relay buffer's upper capture gate's ``CLK`` reaches 0.408 ns at ss, 8 ps over the 0.4 ns to which the trees
-  are built inside, and under the SDC's 0.5 ns limit. The repair reads the placement estimate, which stayed under
-  its 0.35 ns aim there.
+  (above). The second run passed everything, with one tree pin 8 ps over the 0.4 ns build aim, which commit
+  528fade mended.
 - The plan's clock aims are missed at ss and are restated in the plan from the built trunk: partition pins at 2.2
-  ns within 0.1 ns, sinks 4.35 to 5.1 ns (this run: 2.18 to 2.22 and 4.38 to 5.05 ns). Why the partition pins came
-  0.04 to 0.08 ns earlier than in the first run, on the same trunk and placement, was not analysed.
+  ns within 0.1 ns, sinks 4.35 to 5.1 ns (this run: 2.21 to 2.24 and 4.41 to 5.07 ns). The partition pins arrived
+  at 2.25 to 2.26, 2.18 to 2.22 and 2.21 to 2.24 ns in the three runs, on the same trunk and placement; why they
+  moved was not analysed.
 - The top carries 5.24% spares, not the plan's 3%, because its registers lie along two 2,700 um rows.
 - Four of the top's eight chains end on a spare flop, whose reset is tied off. The chain's output is then known
   one clock after reset, since D is tied low. The four-state reset simulation passes.

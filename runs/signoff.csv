@@ -20,19 +20,19 @@ lemhi_roc,bench_fifo_hits_per_cycle,1
 lemhi_roc,bench_group_hits_per_cycle,1
 lemhi_roc,bench_port_rx_cycles_per_packet,66
 lemhi_roc,bench_port_tx_cycles_per_packet,66
-lemhi_roc,cell_area_um2,216528
+lemhi_roc,cell_area_um2,217377
 lemhi_roc,core_area_um2,4.97347e+06
 lemhi_roc,die_area_um2,5.13785e+06
 lemhi_roc,excepted_endpoints,260
 lemhi_roc,exceptions,8
-lemhi_roc,hold_slack_ns,0.058846
+lemhi_roc,hold_slack_ns,0.050745
 lemhi_roc,max_delays_ns,5
 lemhi_roc,period_ns,12.5
-lemhi_roc,power_mw,113.738
-lemhi_roc,setup_slack_ns,0.177994
+lemhi_roc,power_mw,113.834
+lemhi_roc,setup_slack_ns,0.168097
 lemhi_roc,synth_cells,12472
 lemhi_roc,timed_endpoints,22676
-lemhi_roc,wire_length_um,1.47571e+06
+lemhi_roc,wire_length_um,1.47603e+06
 lemhi_roc_eco1,bench_fifo_hits_per_cycle,1
 lemhi_roc_eco1,bench_group_hits_per_cycle,1
 lemhi_roc_eco1,bench_port_rx_cycles_per_packet,66

@@ -12,7 +12,7 @@ configuration. It is built in sky130hd at 80 MHz as two levels: four copies of t
 The picture is the routed top of release 2.0 with its spare clusters in magenta. runs/ also holds the partition's
 picture and the pictures of earlier releases.
 
-**Release 2.0, databases and sign-off runs from commit d051f42: SIGNOFF PASS for `channel_group` and `lemhi_roc`, and `signoff run --release` PASS
+**Release 2.0, databases and sign-off runs from commit 528fade: SIGNOFF PASS for `channel_group` and `lemhi_roc`, and `signoff run --release` PASS
 on `lemhi_roc`.** Release 2.0 is a new base with the function of release 1.1 and the same outline, ports, pins, pin
 order and partition LEF pins, so the chip's integration does not change. Against release 1.1 it changes three things:
 
@@ -23,43 +23,45 @@ order and partition LEF pins, so the chip's integration does not change. Against
   top, in 20-gate clusters with up to two scan flops each, so that every register has at least 40 spare gates within
   300 um and 90 within 600 um. Spare flops sit on the ungated clock and in the scan chains.
 - Every mode's SDC holds the clock tree to 0.5 ns of transition, and the trees are built to 0.4 ns inside and
-  0.3 ns at the sinks at ss. Each FIFO capture gate has a buffered branch of its own, and each SRAM clock pin a
-  buffer of its own. The worst clock-tree pin is 0.408 ns at ss (1.072 ns in release 1.1, on the FIFO capture net).
+  0.3 ns at the sinks at ss. Each FIFO capture gate has a buffered branch of its own, each SRAM clock pin a
+  buffer of its own, and a long tree net of one load has repeaters. The worst clock-tree pin is 0.364 ns at ss
+  (1.072 ns in release 1.1, on the FIFO capture net).
 
-One `make signoff` in a clean clone at commit d051f42, with an empty build/ folder and the specification's locked
-limits beside it, built both levels in 2 h 14 min and gave SIGNOFF PASS for `channel_group` (28 checks) and
+One `make signoff` in a clean clone at commit 528fade, with an empty build/ folder and the specification's locked
+limits beside it, built both levels in 2 h 02 min and gave SIGNOFF PASS for `channel_group` (28 checks) and
 `lemhi_roc` (31 checks), the lock check passing at both, `signoff run --release` PASS on `lemhi_roc` (32 checks, the
 record check comparing 19 figures), every own check passing and `make handoff` with its self-test passing.
 signoff/pending is empty. A first run at commit 0bb1d34 passed sign-off too but failed the clock report on two
-SRAM clock pins (200 ps at tt against the project's 150 ps), which d051f42 mended; runs/release-2.0.rst records
-both.
+SRAM clock pins (200 ps at tt against the project's 150 ps), which d051f42 mended; a second run at d051f42 passed
+everything but left one relay capture gate's clock pin at 0.408 ns at ss, over the 0.4 ns build aim, which
+528fade mended. runs/release-2.0.rst records all three.
 
 Earlier releases are rebuilt from their own commits: release 1.1 (HIT_WRITES wrap by ECO on release 1.0) with
 `make signoff` at commit b0e4fc5, and release 1.0 (saturating HIT_WRITES) with `make signoff` at commit c97a221.
 
 ## Targets and results
 
-Every figure comes from the release 2.0 run (databases and sign-off from commit d051f42). The last column names the report: "release" is
+Every figure comes from the release 2.0 run (databases and sign-off from commit 528fade). The last column names the report: "release" is
 `signoff run` or the target checks, "flat" the project's flat timing and clock report on both levels' netlists with
 the sign-off's extracted parasitics, "own" one of the project's other checks. SRAM paths rest on the kit's
 typical-only Liberty and are estimates.
 
 | target | required | result | source |
 |---|---|---|---|
-| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.113 ns, top +0.178 ns, flat +0.042 ns | release |
-| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | partition +0.051 ns, top +0.059 ns, flat +0.041 ns (ff) | release |
+| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.113 ns, top +0.168 ns, flat +0.044 ns | release |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | partition +0.051 ns, top +0.051 ns, flat +0.035 ns (ff) | release |
 | modes | func 12.5 ns, shift 50 ns | both pass at three corners, in sign-off and flat | release |
-| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.041 ns at ff on the worst of 64 inputs (afe_comp[49]), SAR loop setup +1.272 ns at ss | flat |
-| clock-tree transition (release 2.0) | <= 0.5 ns at every pin of the tree, every corner and mode | 0.408 ns at ss, 0.270 ns at tt, 0.186 ns at ff (relay capture gate's CLK), both modes; 1.072 ns in release 1.1 | flat, release |
-| insertion inside a partition | <= 3.5 ns | 2.642 ns at most, ss | flat |
-| insertion from the block pin | <= 6.0 ns | 5.049 ns at most, ss | flat |
+| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.035 ns at ff on the worst of 64 inputs (afe_comp[1]), SAR loop setup +1.256 ns at ss | flat |
+| clock-tree transition (release 2.0) | <= 0.5 ns at every pin of the tree, every corner and mode | 0.364 ns at ss, 0.228 ns at tt, 0.162 ns at ff (inside a partition's register tree; the top's own tree 0.353 ns at ss), both modes; 1.072 ns in release 1.1 | flat, release |
+| insertion inside a partition | <= 3.5 ns | 2.640 ns at most, ss | flat |
+| insertion from the block pin | <= 6.0 ns | 5.071 ns at most, ss | flat |
 | skew inside a partition | <= 0.6 ns | 0.440 ns ss, 0.164 ns ff | flat |
-| skew across the block, SRAM clock pins included | <= 0.8 ns | 0.671 ns ss, 0.231 ns ff | flat |
-| clock-pin slew | <= 150 ps at tt | 115 ps at a register, SRAM clock pins 68 to 75 ps (200 ps at two SRAM pins in the first run); sign-off's clocks check, which leaves macro pins out, passes at 115 ps | flat, release |
+| skew across the block, SRAM clock pins included | <= 0.8 ns | 0.665 ns ss, 0.222 ns ff | flat |
+| clock-pin slew | <= 150 ps at tt | 114 ps at a register, SRAM clock pins 68 to 77 ps (200 ps at two SRAM pins in the first run); sign-off's clocks check, which leaves macro pins out, passes at 114 ps | flat, release |
 | DAC register to afe_dac pin | 1.5 ns | 1.434 ns worst channel, ss | flat |
-| relay outputs | 6.2 ns, minimum -1.5 ns from the mean | flat hold +0.096 ns at ff, setup +0.042 ns at ss (relay_tx[3]) | flat |
+| relay outputs | 6.2 ns, minimum -1.5 ns from the mean | flat hold +0.090 ns at ff, setup +0.044 ns at ss (relay_tx[3]) | flat |
 | SRAM input slew and load | 1.5 ns and the cells' limits | pass at every corner | release |
-| hold buffers | < 8% of cell area | partition 2.00%, top 0.36% | release |
+| hold buffers | < 8% of cell area | partition 2.00%, top 0.37% | release |
 | partition utilization at the start, shape | 50%, roughly square | 49.92%, 665.6 x 666.4 um | release |
 | channels between partitions | <= 30 um | 29.9 um | release |
 | block aspect | about 2:1, long edge north | 3,093.0 x 1,661.1 um, 1.86:1 | release |
@@ -120,15 +122,13 @@ earliest date and keeps the results found, so a stage is forced by deleting its 
 
 Nothing is open on signoff/pending. The project's own checks carry these:
 
-- The relay buffer's upper capture gate's CLK reaches 0.408 ns at ss, 8 ps over the 0.4 ns to which the trees are
-  built inside (the SDC's limit is 0.5 ns).
 - The top carries 5.24% of its cells as spares, not the plan's 3%. The coverage rule allows no fewer, because the
   top's registers lie along two 2,700 um rows (plan, section Spare cells).
 - Four of the top's eight scan chains end on a spare flop, whose reset is tied off, so those scan outputs are known
   one clock after reset rather than at reset.
 - The plan's clock aims are restated from the built trunk (partition pins at 2.2 ns, sinks 4.35 to 5.1 ns at ss;
-  this release 2.18 to 2.22 and 4.38 to 5.05 ns); every insertion and skew limit holds.
-- Flat setup is narrowest on `relay_tx[3]` (+0.042 ns at ss), whose path carries three delay cells from hold
-  repair for the neighbour's hold window, and flat hold on `afe_comp[49]` (+0.041 ns at ff).
+  this release 2.21 to 2.24 and 4.41 to 5.07 ns); every insertion and skew limit holds.
+- Flat setup is narrowest on `relay_tx[3]` (+0.044 ns at ss), whose path carries three delay cells from hold
+  repair for the neighbour's hold window, and flat hold on `afe_comp[1]` (+0.035 ns at ff).
 
 The block is 1,661 um tall, not the plan's 1,595 um, because the partition came out at 666 um.
