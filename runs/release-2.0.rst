@@ -233,7 +233,7 @@ The plan, section Spare cells, derives the grid and the cluster.
      - 720
      - 44 (two of them resized to ``sdfrtp_2``)
      - 108
-     - 5.24% of 16,647
+     - 5.24% of 16,652
      - 40 / 100 over 3,569 registers
 
 **Clock-tree slew.** Every mode's SDC sets ``set_max_transition -clock_path 0.5``. ``flow/scripts/clock_slew.tcl``
