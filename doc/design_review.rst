@@ -186,3 +186,49 @@ and the counter change in the sources) was reviewed in the same way.
      - serious
      - Spare flops are stitched into the nearest chain when the chains are built, with D tied
      - ``make scan-sim-channel_group``, ``make scan-sim-lemhi_roc`` (spares counted), ``make spare-report``
+
+
+Release 2.1 review
+==================
+
+The plan for release 2.1, the command trigger made in metal only on release
+2.0's layout, was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - DR-22
+     - The specification bounds a command's execution only to 32 cycles after its stop bit, and an upstream command takes one cycle more than a downstream one, so a command trigger's timestamp could be checked only within a window. A patch that adds a register stage would pass the model, the bench and equivalence
+     - serious
+     - The specification fixes the execution cycle of a command with nothing ahead of it (t+5 upstream, t+4 downstream, from the stop bit in cycle t) and states the command trigger's timestamp from it. The model uses the same cycle
+     - * ``+test=triggers`` (exact timestamps of an upstream and a downstream command trigger)
+       * ``+test=config`` (all 64 channels equal with traffic ahead)
+       * signoff run, check faults (``trig_cmd_delayed``, ``trig_cmd_dropped``)
+   * - DR-23
+     - The routed top is not the database that release 2.0 was signed off on. Its post-route ECO step buffered an SRAM address input over the antenna rule and refilled the rows, so an ECO started from the routed top would bring that violation back, and a frozen start there would count the buffer and refill as changes
+     - serious
+     - The ECO and its frozen start both use release 2.0's signed-off top (the ``eco`` variant), and the ECO's make rule depends on that database
+     - * signoff run of ``lemhi_roc_eco2``, checks frozen, goals (cells added, removed, resized and moved 0) and antenna
+   * - DR-24
+     - A command bit inside TRIG_CTRL writes the generator's run bit and the external enable with every command trigger, so a broadcast cannot leave chips with different settings unchanged, and a write of the command bit alone stops a running generator
+     - serious
+     - A write-only register of its own, TRIG_CMD at 0x09
+     - * ``+test=broadcast`` (two chips with different TRIG_CTRL and PERIOD, forwarded broadcast, settings read back, periodic and external hits against the model)
+   * - DR-25
+     - A command hit is type 1, so with the generator running it breaks the rule that a channel's periodic hits differ by a multiple of N, and the bench would flag the generator's next pulse
+     - moderate
+     - The multiple-of-N rule is stated for generator pulses only. The model and bench treat a command hit as a request of its own and check the generator's phase exactly
+     - * ``+test=triggers`` (command trigger between generator pulses and on a pulse)
+       * ``model/test_model.py`` of the patched sources (``make eco2-model``)
+   * - DR-26
+     - The project repairs antennas with diodes or a buffer, which frozen base layers forbid, and a long met1 or met2 run into a small spare input breaks the ratio. The router also rips up neighbouring nets, so a rerouted-net goal taken from the change's own nets is exceeded
+     - serious
+     - No cell is added. Long runs into spare inputs are broken by jumpers in the global routes before detailed routing, and the ECO checks every net that it touched. The rerouted-net goal comes from a trial run of the ECO
+     - * the ECO's own antenna check (``antennas.txt`` of the ECO's results)
+       * signoff run of ``lemhi_roc_eco2``, checks antenna, frozen and goals (nets rerouted)

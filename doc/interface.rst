@@ -398,7 +398,8 @@ Triggers
 ========
 
 A channel takes three kinds of trigger request. Every request lasts one cycle
-at the channel.
+at the channel. From release 2.1 on, a periodic request comes from the
+periodic generator or from a command trigger (a write to TRIG_CMD).
 
 .. list-table::
    :header-rows: 1
@@ -422,6 +423,12 @@ at the channel.
      - cycle p+2
      - p
      - TRIG_CTRL[0], PERIOD not 0, GROUP_TRIG_EN[1], CHAN_CTRL[0], CHAN_CTRL[2]
+   * - command (from release 2.1 on)
+     - 1
+     - a TRIG_CMD write with bit 0 set is executed in cycle e
+     - cycle e+2
+     - e
+     - GROUP_TRIG_EN[1], CHAN_CTRL[0], CHAN_CTRL[2]
    * - external
      - 2
      - ``ext_trig`` rises in cycle n
@@ -456,10 +463,31 @@ and an
 timestamp n+2.
 
 The periodic generator counts cycles while TRIG_CTRL[0] is 1 and PERIOD is N,
-not 0. Its first pulse comes N cycles after it is started or PERIOD is loaded,
-and then every N cycles. One pulse goes to every channel of every group, so
-all channels that take it store the same timestamp, and successive periodic
-hits of one channel carry timestamps that differ by a multiple of N.
+not 0. Its first pulse is in cycle e+1+N, where e is the execution cycle of the
+write that starts it or loads PERIOD, and then every N cycles. One pulse goes to every channel of every group, so
+all channels that take it store the same timestamp, and successive hits of one
+channel from generator pulses carry timestamps that differ by a multiple of N.
+
+Command trigger (from release 2.1 on)
+-------------------------------------
+
+A write to TRIG_CMD with bit 0 set gives one pulse on the periodic trigger line
+to every group, in the cycle e in which the write is executed, whether or not
+the generator runs. A write with bit 0 clear does nothing. The pulse is taken
+by the channels as a periodic request (type 1) in cycle e+2 with timestamp e,
+under GROUP_TRIG_EN[1], CHAN_CTRL[0] and CHAN_CTRL[2] only, so every channel
+that takes it stores the same timestamp. TRIG_CTRL, PERIOD and the generator's
+interval count are not touched: the generator keeps its phase, and a broadcast
+write of TRIG_CMD to chip ID 255 fires every chip of the tree and leaves each
+chip's trigger settings as they were. A command hit is a request of its own and
+is not on the generator's grid of N cycles. A command pulse and a generator
+pulse in one cycle give one periodic request at each channel.
+
+For a TRIG_CMD write with nothing ahead of it (see Configuration), whose stop
+bit is in cycle t, the hit's timestamp is the counter value of cycle t+5 when
+the command comes in on the upstream port and of cycle t+4 when it comes in on
+a downstream port. Counted in counter values, that is the value in the cycle
+of the stop bit plus 5 or plus 4.
 
 
 Packets and frames
@@ -640,6 +668,16 @@ for a port whose reply register is still full waits in its receive queue. A
 command is executed within 32 cycles after its stop bit when no other command
 or packet is ahead of it and its reply register is free.
 
+From release 2.1 on, the execution cycle of such a command, with nothing ahead
+of it, is fixed. The command is executed in cycle t+5 when its stop bit is in
+cycle t on the upstream port, and in cycle t+4 when it comes in on a
+downstream port. An upstream command first passes the forwarding head of the
+upstream queue, which takes one cycle more. With other commands or packets
+ahead, the execution cycle is not fixed, and a command waits for them as
+described above. A write to a global register executed in cycle e takes effect
+at the end of cycle e, and a write to a group register at the end of cycle
+e+2, so either is in effect for every later command.
+
 Register map
 ------------
 
@@ -702,6 +740,11 @@ Writes to read-only registers are ignored.
      - RW
      - 0
      - No function
+   * - 0x09
+     - TRIG_CMD
+     - WO
+     -
+     - From release 2.1 on. A write with bit 0 set fires the command trigger (one pulse on the periodic trigger line). Other bits are ignored, nothing is stored, and a read returns 0
    * - 0x10+2p, 0x11+2p
      - RX_ERR[p]
      - RO
@@ -891,5 +934,9 @@ Conflicts and ordering
      - The low byte returned and the high byte captured come from the same value
    * - PERIOD loaded in the cycle its count expires
      - The load wins, that pulse is not given, and the next comes N cycles later
+   * - TRIG_CMD executed in the cycle the generator's count expires (from release 2.1 on)
+     - One pulse goes to the channels, and each channel sees one periodic request. The generator keeps its phase
+   * - Command trigger at a channel that is converting or whose hit buffer is full (from release 2.1 on)
+     - Not taken. The lost-hit flag is set if periodic requests are enabled there, as for a generator pulse
    * - UPSTREAM or PORT_EN written while packets wait
      - Packets routed after the write follow the new setting. Frame registers already filled are sent where they are

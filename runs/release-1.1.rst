@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-The release was built in a clean clone of main with an empty build/ folder (/var/cache/lemhi-r11b/main), NUM_CORES=6.
+The release was built in a clean clone of main with an empty build/ folder, NUM_CORES=6.
 The first ``make -j2 signoff SIGNOFF_ARGS=--record`` started at 21:52 on commit 936275e. It rebuilt both levels of
 release 1.0 from RTL to GDS (86 min for the flows and views) and signed off ``channel_group``, but it could not build
 or sign off ECO 1: scripts/release.mk was read before scripts/function_eco.mk, so the names of the ECO's results

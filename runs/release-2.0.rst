@@ -8,8 +8,8 @@ grid are those of release 1.1.
 The run
 -------
 
-The release was built at commit 528fade in a clean clone of main at /work/r22, beside the specification's locked
-limits so that the lock check applied, with an empty build/ folder (a link to an empty folder under /var/cache) and
+The release was built at commit 528fade in a clean clone of main, beside the specification's locked
+limits so that the lock check applied, with an empty build/ folder and
 NUM_CORES=6. ``make -j2 signoff SIGNOFF_ARGS=--record`` was started once, at 11:29, and ended at 13:32 with status 0.
 Nothing was run by hand in the clone before its end.
 
@@ -110,8 +110,8 @@ Every own check of ``make signoff`` passed.
 The first run
 -------------
 
-The first run was built in a clean clone of main at /work/r20, beside the specification's locked limits so that the
-lock check applied, with an empty build/ folder (a link to an empty folder under /var/cache) and NUM_CORES=6.
+The first run was built in a clean clone of main, beside the specification's locked limits so that the
+lock check applied, with an empty build/ folder and NUM_CORES=6.
 ``make -j2 signoff SIGNOFF_ARGS=--record`` was started eight times. Each start reused by their content stamps the
 stages whose inputs had not changed, and every change between starts was to the ECO stage or to the order of the
 sign-off runs. The partition and the top up to its routed database come from the first start, and each later start
@@ -186,7 +186,7 @@ of a buffer beside it.
 The second run
 --------------
 
-The second run was built at commit d051f42 in a clean clone at /work/r21, in the same way, with one start from
+The second run was built at commit d051f42 in a clean clone, in the same way, with one start from
 09:01 to 11:15. It gave the same verdicts: SIGNOFF PASS for ``channel_group`` (28 checks) and ``lemhi_roc`` (31),
 ``--release`` PASS on ``lemhi_roc`` (32, the record check comparing 19 figures), and every own check passing, the
 clock report included (SRAM clock pins 0.068 to 0.075 ns at tt). Its records were committed as 92ab86e. Its top's

@@ -2,7 +2,7 @@ Release 1.0
 ===========
 
 The release candidate was built by one ``make -j2 signoff SIGNOFF_ARGS=--record`` in a clean clone of main with an
-empty build/ folder (/var/cache/lemhi-release/main), NUM_CORES=6, HOME empty. It started at 14:29 on commit 42dcca0.
+empty build/ folder, NUM_CORES=6, HOME empty. It started at 14:29 on commit 42dcca0.
 At 14:46, while the partition was in detailed routing, the clone was advanced to commit c97a221, which changes only
 scripts that the partition does not read: the top's post-tree step (cts_lemhi_roc_balance.tcl), the hand-off rule and
 a view script's optional SDC, and documents. The partition's stages were then stamped and rebuilt from their own

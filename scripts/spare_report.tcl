@@ -61,8 +61,29 @@ set status [catch {
   }
   set level $::env(SPARE_LEVEL)
   set plant [expr {[info exists ::env(SPARE_PLANT)] ? $::env(SPARE_PLANT) : ""}]
-  if {$plant ni {"" coverage gated unchained untied supply}} { error "unknown SPARE_PLANT $plant" }
+  if {$plant ni {"" coverage gated unchained untied supply unlisted}} { error "unknown SPARE_PLANT $plant" }
   if {![file readable $::env(SPARE_DB)]} { error "cannot read $::env(SPARE_DB)" }
+
+  # spares that an ECO has taken, from its table (instance in the second column)
+  set listed {}
+  set used_file [expr {[info exists ::env(SPARE_USED)] ? $::env(SPARE_USED) : ""}]
+  if {$used_file ne ""} {
+    set stream [open $used_file]
+    set rows [lrange [split [string trim [read $stream]] \n] 1 end]
+    close $stream
+    if {![llength $rows]} { error "$used_file lists no spare" }
+    foreach row $rows {
+      set fields [split $row \t]
+      if {[llength $fields] < 2} { error "cannot read '$row' in $used_file" }
+      dict set listed [lindex $fields 1] 1
+    }
+  }
+  if {$plant eq "unlisted"} {
+    if {![dict size $listed]} { error "no used spares to plant on" }
+    set dropped [lindex [dict keys $listed] end]
+    dict unset listed $dropped
+    puts "planted: $dropped left out of the used list"
+  }
   file mkdir $::env(SPARE_OUT)
 
   read_db $::env(SPARE_DB)
@@ -183,6 +204,8 @@ set status [catch {
   # spare gates in use
   # A gate whose output reaches a cell that is not a spare has been taken by
   # a change. It is listed, and neither counted nor held to the tie rule.
+  # Where an ECO's table is given, a gate is in use if and only if the table
+  # names it, and none of its inputs may still be on a tie cell.
   set free_gates {}
   set in_use {}
   set chained_outputs 0
@@ -198,6 +221,23 @@ set status [catch {
         if {[is_spare [$load getInst]]} { set to_spares 1 } else { set used 1 }
       }
     }
+    if {[dict size $listed] || $used_file ne ""} {
+      set named [dict exists $listed [$gate getName]]
+      if {$used && !$named} {
+        miss unlisted "[$gate getName] drives logic but is not in $used_file"
+      }
+      if {$named} {
+        foreach iterm [$gate getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set net [$iterm getNet]
+          set source [expr {$net eq "NULL" ? "NULL" : [driver $net]}]
+          if {$source eq "NULL" || [is_tie [$source getInst]]} {
+            miss unlisted "[pin_name $iterm] of a used spare is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
+          }
+        }
+        set used 1
+      }
+    }
     if {$used} {
       lappend in_use $gate
     } else {
@@ -207,29 +247,37 @@ set status [catch {
   }
 
   # coverage
-  set gate_xs {}
-  set gate_ys {}
-  foreach gate $free_gates {
-    lassign [centre $gate] x y
-    lappend gate_xs $x
-    lappend gate_ys $y
+  # The rule holds for the spares as placed. After an ECO, the coverage that
+  # the free gates leave is reported beside it.
+  proc gate_places {gates} {
+    lmap gate $gates { centre $gate }
   }
-  set coverage {}
-  foreach register $registers {
-    lassign [centre $register] register_x register_y
+  proc count_near {places register_x register_y} {
     set near 0
     set far 0
-    foreach x $gate_xs y $gate_ys {
+    foreach place $places {
+      lassign $place x y
       set distance [expr {abs($x - $register_x) + abs($y - $register_y)}]
       if {$distance <= 600.0} {
         incr far
         if {$distance <= 300.0} { incr near }
       }
     }
-    lappend coverage [list $register $register_x $register_y $near $far]
+    list $near $far
+  }
+  set placed [gate_places $gates]
+  set free_places [gate_places $free_gates]
+  set coverage {}
+  set below 0
+  foreach register $registers {
+    lassign [centre $register] register_x register_y
+    lassign [count_near $placed $register_x $register_y] near far
+    lassign [count_near $free_places $register_x $register_y] free_near free_far
+    lappend coverage [list $register $register_x $register_y $near $far $free_near $free_far]
     if {$near < 40 || $far < 90} {
       miss coverage "[$register getName] has $near spare gates within 300 um and $far within 600 um"
     }
+    if {$free_near < 40 || $free_far < 90} { incr below }
   }
 
   # clock of each spare flop
@@ -397,15 +445,20 @@ set status [catch {
 
   set nears [lmap entry $coverage { lindex $entry 3 }]
   set fars [lmap entry $coverage { lindex $entry 4 }]
-  lappend text "Coverage: free spare gates within 300 um and 600 um (Manhattan) of each register, 40 and 90 needed"
-  lappend text [format "%d registers, %d free spare gates, minimum %d and %d" [llength $registers] \
-    [llength $free_gates] [tcl::mathfunc::min {*}$nears] [tcl::mathfunc::min {*}$fars]]
-  lappend text [format "%-56s %-28s %8s %8s %5s %5s" register cell x y 300 600]
-  set worst [lsort -integer -index 4 $coverage]
-  set worst [lsort -integer -index 3 $worst]
+  set free_nears [lmap entry $coverage { lindex $entry 5 }]
+  set free_fars [lmap entry $coverage { lindex $entry 6 }]
+  lappend text "Coverage: spare gates within 300 um and 600 um (Manhattan) of each register, 40 and 90 needed"
+  lappend text [format "%d registers, %d spare gates, minimum %d and %d" [llength $registers] \
+    [llength $gates] [tcl::mathfunc::min {*}$nears] [tcl::mathfunc::min {*}$fars]]
+  lappend text [format "free gates only: %d, minimum %d and %d, %d registers below 40 or 90" [llength $free_gates] \
+    [tcl::mathfunc::min {*}$free_nears] [tcl::mathfunc::min {*}$free_fars] $below]
+  lappend text [format "%-56s %-28s %8s %8s %5s %5s %5s %5s" register cell x y 300 600 free300 free600]
+  set worst [lsort -integer -index 6 $coverage]
+  set worst [lsort -integer -index 5 $worst]
   foreach entry [lrange $worst 0 9] {
-    lassign $entry register x y near far
-    lappend text [format "%-56s %-28s %8.1f %8.1f %5d %5d" [$register getName] [[$register getMaster] getName] $x $y $near $far]
+    lassign $entry register x y near far free_near free_far
+    lappend text [format "%-56s %-28s %8.1f %8.1f %5d %5d %5d %5d" [$register getName] [[$register getMaster] getName] \
+      $x $y $near $far $free_near $free_far]
   }
   lappend text ""
 
@@ -434,10 +487,11 @@ set status [catch {
   }
 
   set tsv [open $::env(SPARE_OUT)/coverage.tsv w]
-  puts $tsv "register\tcell\tx_um\ty_um\tgates_300um\tgates_600um"
+  puts $tsv "register\tcell\tx_um\ty_um\tgates_300um\tgates_600um\tfree_300um\tfree_600um"
   foreach entry $coverage {
-    lassign $entry register x y near far
-    puts $tsv [format "%s\t%s\t%.2f\t%.2f\t%d\t%d" [$register getName] [[$register getMaster] getName] $x $y $near $far]
+    lassign $entry register x y near far free_near free_far
+    puts $tsv [format "%s\t%s\t%.2f\t%.2f\t%d\t%d\t%d\t%d" [$register getName] [[$register getMaster] getName] \
+      $x $y $near $far $free_near $free_far]
   }
   close $tsv
 } message]

@@ -10,7 +10,7 @@ colours = {
     "die": (0x404040, False), "met4": (0x6090c0, True), "met5": (0xb080c0, True),
     "macro": (0x909090, True), "logic": (0x3c8c3c, True), "flop": (0x2070d0, True),
     "buffer": (0xd0a020, True), "gate": (0xd03030, True), "pin": (0xff4040, True),
-    "spare": (0xff00ff, True),
+    "spare": (0xff00ff, True), "used": (0x000000, True),
 }
 
 layout = db.Layout()

@@ -8,11 +8,28 @@ proc box_line {out kind box} {
 }
 
 box_line $out die [$block getDieArea]
+
+# spares that an ECO used, from its table, drawn 15 um larger all round
+set used {}
+if {[info exists ::env(PICTURE_USED)]} {
+  set table [open $::env(PICTURE_USED)]
+  foreach row [lrange [split [string trim [read $table]] \n] 1 end] {
+    dict set used [lindex [split $row \t] 1] 1
+  }
+  close $table
+}
+set margin [ord::microns_to_dbu 15]
+
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   if {[$master isBlock]} {
     set kind macro
+  } elseif {[dict exists $used [$inst getName]]} {
+    set box [$inst getBBox]
+    puts $out [format "used %d %d %d %d" [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    continue
   } elseif {[string match spare_* [$inst getName]]} {
     set kind spare
   } elseif {[string match *tapvpwrvgnd* $name] || [string match *fill* $name]} {
