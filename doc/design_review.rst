@@ -229,6 +229,6 @@ The plan for release 2.1, the command trigger made in metal only on release
    * - DR-26
      - The project repairs antennas with diodes or a buffer, which frozen base layers forbid, and a long met1 or met2 run into a small spare input breaks the ratio. The router also rips up neighbouring nets, so a rerouted-net goal taken from the change's own nets is exceeded
      - serious
-     - No cell is added. Long runs into spare inputs are broken by jumpers in the global routes before detailed routing, and the ECO checks every net that it touched. The rerouted-net goal comes from a trial run of the ECO
+     - No cell is added. Each group of spare gates comes from the cluster nearest the registers that it reads, so that no register's net runs far into a small spare input, and the ECO checks the antenna rule on every net that it touched and fails on a violation. The rerouted-net goal comes from a trial run of the ECO
      - * the ECO's own antenna check (``antennas.txt`` of the ECO's results)
        * signoff run of ``lemhi_roc_eco2``, checks antenna, frozen and goals (nets rerouted)

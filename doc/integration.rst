@@ -12,6 +12,21 @@ and by the flat timing and clock report of ``make flat-timing`` and ``make clock
 netlists with the sign-off's extracted parasitics of each corner.
 
 
+Release 2.1
+===========
+
+Release 2.1 adds the command trigger: a write of 1 to bit 0 of the global register TRIG_CMD (0x09) gives one
+periodic trigger to every channel that has periodic triggers enabled, with a timestamp that the interface
+specification fixes from the command's stop bit. A broadcast write of TRIG_CMD fires every chip of a tree at once
+and leaves each chip's TRIG_CTRL and PERIOD as they were, so a pedestal or noise run can be started by command.
+Software that never writes 0x09 sees no change, since the address read 0 and ignored writes before.
+
+The change was made in metal only on the layout of release 2.0, from its spare gates. No port, pin, pin shape, cell
+or cell place changes, and the partition is the one of release 2.0, so a floorplan or pad ring built for release
+2.0 takes release 2.1 as it is. The hand-off views are written from release 2.1's database, and its block Liberty
+differs from release 2.0's only by the new logic's effect on the timing of the configuration registers.
+
+
 Outline and pins
 ================
 

@@ -908,6 +908,33 @@ wrapping RELAY_DROP. The top's sign-off plants a saturating HIT_WRITES as a
 fault and requires the unit bench to fail on it. Both runs and both
 self-tests are part of ``make signoff``.
 
+Command trigger by metal-only ECO
+=================================
+
+Release 2.1 adds TRIG_CMD (interface specification, "Command trigger") as a
+metal-only change of release 2.0's signed-off top, the database after its
+post-route ECO step. The patched RTL adds one term to the D input of the
+register that drives the partitions' periodic trigger line, so no register is
+added and the pulse reaches the channels through the same two stages as a
+generator pulse. The term is a 14-input AND of the command register, the
+command type and the one-hot execute state.
+
+``flow/scripts/metal_eco.tcl`` builds it from the 16 spare gates that
+``eco/trig_cmd_spares.tcl`` lists and places no cell. A register's net that
+runs a few hundred microns into a small spare input breaks the antenna rule,
+and the ECO may add no diode, so the gates are grouped by the registers they
+read and each group takes the cluster nearest those registers: three clusters
+within 70 to 180 um of their registers. The ECO checks the antenna rule on
+every net that it touched and fails on a violation or on any cell that was
+added, removed, moved or resized. Its sign-off (``lemhi_roc_eco2``) proves
+the netlist against the patched sources and holds ports, pins, outline, clock
+tree and base layers frozen against release 2.0.
+
+The ECO's endpoints keep their margins, since the new term is four gates
+behind registers with over 7 ns of setup slack at ss, and the old D net gains
+one inverter and one o21ai. ``runs/eco2.rst`` records the trials, the spares
+used and the timing of the touched endpoints before and after.
+
 Hold closure
 ============
 

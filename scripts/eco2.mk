@@ -15,7 +15,7 @@ ECO2_BASE = $(TOP_ECO_RESULTS)/6_final.odb
 ECO2_SIGNOFF = $(TOP)_$(ECO2)
 ECO2_FINAL = $(ECO2_RESULTS)/6_final.odb
 
-.PHONY: eco2-source eco2-synth eco2 eco2-model eco2-picture
+.PHONY: eco2-source eco2-synth eco2 eco2-model eco2-picture eco2-endpoints
 
 # the patched copy of the sources, with a design description that names it
 ECO2_SOURCES = $(foreach tree,$(ECO2_TREES),$(shell find $(tree) -type f))
@@ -85,3 +85,12 @@ $(ECO2_DIR)/spares_used.png: $(ECO2_FINAL) $(call content,flow/scripts/save_pict
 	$(PYTHON_EXE) flow/scripts/placement_picture.py $(@D)/spares_used_shapes.txt $@
 
 eco2-picture: $(ECO2_DIR)/spares_used.png
+
+# setup at ss and hold at ff of the endpoints behind the joined registers,
+# on release 2.0's top and on the ECO's, each with its own sign-off's views
+ECO2_ENDPOINTS = $(ECO2_DIR)/endpoints
+eco2-endpoints: $(ECO2_FINAL)
+	$(MAKE) flat-endpoints FLAT_DIR=$(ECO2_ENDPOINTS)/before FLAT_ENDPOINT_CELLS=$(ECO2_RESULTS)/joined_registers.txt
+	$(MAKE) $(ECO2_CHECKS) flat-endpoints FLAT_DIR=$(ECO2_ENDPOINTS)/after FLAT_ENDPOINT_CELLS=$(ECO2_RESULTS)/joined_registers.txt
+	$(PYTHON) scripts/eco_endpoints.py $(ECO2_ENDPOINTS) > $(ECO2_ENDPOINTS)/summary.txt
+	cat $(ECO2_ENDPOINTS)/summary.txt

@@ -277,6 +277,39 @@ puts $table "FLAT [expr {$failed ? "FAIL" : "PASS"}] $mode $corner"
 close $table
 puts [exec cat timing.txt]
 
+# Endpoints of the paths that start or end at the registers that an ECO
+# joined, with the worst such path's slack at this corner, for its record.
+# The file lists one register a line.
+if {[info exists ::env(FLAT_ENDPOINT_CELLS)] && $::env(FLAT_ENDPOINT_CELLS) ne ""} {
+  set side [expr {[string match ff_* $corner] ? "min" : "max"}]
+  set stream [open $::env(FLAT_ENDPOINT_CELLS)]
+  set names [split [string trim [read $stream]] \n]
+  close $stream
+  set worst {}
+  foreach name $names {
+    set cell [get_cells -quiet $name]
+    if {![llength $cell]} { error "no register $name" }
+    set pins [get_pins -of_objects $cell -filter "lib_pin_name == D"]
+    foreach {option objects} [list -from $cell -to $pins] {
+      report_checks $option $objects -path_delay $side -group_path_count 1000 -endpoint_path_count 1 \
+        -format end -digits 3 > endpoints.rpt
+      set stream [open endpoints.rpt]
+      foreach line [split [read $stream] \n] {
+        if {![regexp {^(\S+) \(\S+\)\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $line -> endpoint slack]} continue
+        if {![dict exists $worst $endpoint] || $slack < [dict get $worst $endpoint]} { dict set worst $endpoint $slack }
+      }
+      close $stream
+    }
+  }
+  if {![dict size $worst]} { error "no path at the registers of $::env(FLAT_ENDPOINT_CELLS)" }
+  set stream [open endpoints.tsv w]
+  puts $stream "endpoint\t${side}_slack_ns"
+  foreach name [lsort [dict keys $worst]] {
+    puts $stream "$name\t[ns [dict get $worst $name]]"
+  }
+  close $stream
+}
+
 # clock report from this session
 source [file join $::env(FLAT_ROOT) scripts/clock_report.tcl]
 

@@ -107,3 +107,17 @@ $(FLAT_SELFTEST)/timing.tsv: $(FLAT_VIEW_FILES) $(FLAT_SCRIPTS) $(call content,c
 
 targets-selftest: $(FLAT_SELFTEST)/timing.tsv $(FLAT_SESSIONS)
 	$(PYTHON) scripts/check_targets.py --selftest $(FLAT_DIR)/selftest --flat-selftest $(FLAT_SELFTEST) $(TARGET_INPUTS)
+
+# worst slack of the endpoints behind the registers that FLAT_ENDPOINT_CELLS
+# lists, functional mode at ss (setup) and ff (hold)
+FLAT_ENDPOINT_CELLS ?=
+.PHONY: flat-endpoints
+flat-endpoints: $(FLAT_VIEW_FILES) $(FLAT_SCRIPTS) $(call content,constraints/$(TOP)/func.sdc)
+	@test -f "$(FLAT_ENDPOINT_CELLS)" || { echo "flat-endpoints: no register list"; exit 1; }
+	set -e; for corner in ss_100C_1v60 ff_n40C_1v95; do \
+		rm -rf $(FLAT_DIR)/endpoints/$$corner; \
+		mkdir -p $(FLAT_DIR)/endpoints/$$corner; \
+		$(call flat_session,func,$$corner,$(FLAT_DIR)/endpoints/$$corner,FLAT_ENDPOINT_CELLS=$(abspath $(FLAT_ENDPOINT_CELLS))) || true; \
+		test -f $(FLAT_DIR)/endpoints/$$corner/endpoints.tsv \
+			|| { tail -n 20 $(FLAT_DIR)/endpoints/$$corner/session.log; exit 1; }; \
+	done

@@ -15,10 +15,12 @@ sdc = ["constraints/lemhi_roc/func.sdc"]
 name = "shift"
 sdc = ["constraints/lemhi_roc/shift.sdc"]
 
+# The change's routes reach spare pins on li1 and climb to met5, so no
+# routing layer is held: a trial run changed shapes on li1, mcon, met1 to
+# met5 and via to via4.
 [frozen]
 start = "build/lemhi_roc/results/sky130hd/lemhi_roc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["met1", "met2", "met3", "met4", "met5", "via", "via2", "via3", "via4"]
 reason = "TRIG_CMD from release 2.1 on, in metal only: spare gates of release 2.0 are joined to the command register and the periodic trigger register, and the nets that they touch are routed again"
 
 [[goal]]
@@ -37,9 +39,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# A trial run of the ECO counted 49: the 44 nets that it touches (16 new,
+# 14 of the joined registers, the pulse net and 13 tie nets) and 5 that the
+# router moved.
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 60
 
 [[fault]]
 name = "trig_cmd_dropped"

@@ -138,11 +138,6 @@ foreach {name type inputs output near} $eco_gates {
   puts [format "eco: %-12s %-20s cluster %-3s %6.1f um from its logic" $name [$inst getName] $cluster $best]
 }
 
-# The change's nets are steered off met2 and met3, so that they climb
-# at the spare inputs and leave short lower-layer runs there.
-if {[info exists ::env(ECO_LOWER_ADJUSTMENT)]} {
-  foreach layer {met2 met3} { set_global_routing_layer_adjustment $layer $::env(ECO_LOWER_ADJUSTMENT) }
-}
 global_route -start_incremental
 
 # rewire
@@ -213,11 +208,6 @@ foreach object $held {
 puts "eco: [dict size $touched] nets routed again: [lsort [dict keys $touched]]"
 global_route -end_incremental
 
-# A long lower-layer run into a small spare input breaks the antenna rule,
-# and no diode may be added, so such runs are broken by a jumper to the
-# layer above, in the guides, before detailed routing.
-if {![info exists ::env(ECO_NO_JUMPERS)]} { repair_antennas -jumper_only }
-
 # The cell named by DRT-1231 goes to the list, and the make rule starts the
 # ECO again, since routing on in this session leaves the nets unfinished.
 utl::teeStringBegin
@@ -274,6 +264,13 @@ foreach entry $used {
   lassign [centre $inst] x y
   puts $stream [format "%s\t%s\t%s\t%s\t%.1f\t%.1f\t%.1f" $name [$inst getName] [[$inst getMaster] getName] \
     $cluster $x $y $distance]
+}
+close $stream
+
+# registers that the change joins, for the timing of their endpoints
+set stream [open $out/joined_registers.txt w]
+foreach inst $joined {
+  if {[[$inst getMaster] isSequential]} { puts $stream [$inst getName] }
 }
 close $stream
 
