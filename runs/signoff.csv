@@ -33,20 +33,20 @@ lemhi_roc,setup_slack_ns,0.168097
 lemhi_roc,synth_cells,12472
 lemhi_roc,timed_endpoints,22676
 lemhi_roc,wire_length_um,1.47603e+06
-lemhi_roc_eco1,bench_fifo_hits_per_cycle,1
-lemhi_roc_eco1,bench_group_hits_per_cycle,1
-lemhi_roc_eco1,bench_port_rx_cycles_per_packet,66
-lemhi_roc_eco1,bench_port_tx_cycles_per_packet,66
-lemhi_roc_eco1,cell_area_um2,211314
-lemhi_roc_eco1,core_area_um2,4.97347e+06
-lemhi_roc_eco1,die_area_um2,5.13785e+06
-lemhi_roc_eco1,excepted_endpoints,260
-lemhi_roc_eco1,exceptions,8
-lemhi_roc_eco1,hold_slack_ns,0.012883
-lemhi_roc_eco1,max_delays_ns,5
-lemhi_roc_eco1,period_ns,12.5
-lemhi_roc_eco1,power_mw,107.235
-lemhi_roc_eco1,setup_slack_ns,0.269591
-lemhi_roc_eco1,synth_cells,12472
-lemhi_roc_eco1,timed_endpoints,22588
-lemhi_roc_eco1,wire_length_um,1.47752e+06
+lemhi_roc_eco2,bench_fifo_hits_per_cycle,1
+lemhi_roc_eco2,bench_group_hits_per_cycle,1
+lemhi_roc_eco2,bench_port_rx_cycles_per_packet,66
+lemhi_roc_eco2,bench_port_tx_cycles_per_packet,66
+lemhi_roc_eco2,cell_area_um2,217377
+lemhi_roc_eco2,core_area_um2,4.97347e+06
+lemhi_roc_eco2,die_area_um2,5.13785e+06
+lemhi_roc_eco2,excepted_endpoints,260
+lemhi_roc_eco2,exceptions,8
+lemhi_roc_eco2,hold_slack_ns,0.050762
+lemhi_roc_eco2,max_delays_ns,5
+lemhi_roc_eco2,period_ns,12.5
+lemhi_roc_eco2,power_mw,113.834
+lemhi_roc_eco2,setup_slack_ns,0.168031
+lemhi_roc_eco2,synth_cells,12367
+lemhi_roc_eco2,timed_endpoints,22676
+lemhi_roc_eco2,wire_length_um,1.4788e+06
