@@ -46,12 +46,12 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - before 2dc9873
      - lemhi_roc
      - power grid (failed)
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
+     -
      - `placement <placement.rst>`_
    * - 4
      - 2dc9873
@@ -372,3 +372,25 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 217,377
      - `release 2.0 <release-2.0.rst>`_
+   * - ECO 2, trials 1 to 8
+     - 4a4d86d to f78dd8a
+     - lemhi_roc
+     - metal-only ECO routed from release 2.0's signed-off top with its antenna check: 4, 2, 2 and 1 nets over the rule in four trials, detailed routing stopped in three (DRT-1231 with jumpers, DRT-0155 on met1 to met4), the sixth clean and kept
+     - not timed
+     -
+     - not timed
+     - 0
+     - 0
+     - 217,377
+     - `ECO 2 <eco2.rst>`_
+   * - ECO 2, development
+     - f78dd8a
+     - lemhi_roc_eco2
+     - metal-only ECO, sign-off PASS, release PASS, own checks on a copy of the release 2.0 build
+     - +0.168
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 217,377
+     - `ECO 2 <eco2.rst>`_
