@@ -8,8 +8,10 @@ release 2.0 was signed off on (the ``eco`` variant, after its post-route ECO
 step), from release 2.0's spare gates. The partition is release 2.0's. The RTL,
 model and bench changes are ``eco/trig_cmd.patch``, which make applies to a
 copy of the release 2.0 sources in ``build/eco2/src``. The figures below come
-from the development runs on a copy of the release 2.0 build and from the
-release run, which gave the same ECO database (see the record of release 2.1).
+from the development runs on a copy of the release 2.0 build. The release run
+at commit f7eca95 gave the same ECO database byte for byte, and its
+``make eco2-endpoints`` and picture the same results (`release 2.1
+<release-2.1.rst>`_).
 
 The change
 ----------

@@ -394,3 +394,25 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 217,377
      - `ECO 2 <eco2.rst>`_
+   * - release 2.1
+     - f7eca95
+     - channel_group
+     - GDS, ECO, sign-off PASS (databases equal to release 2.0's)
+     - +0.113
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 255,030
+     - `release 2.1 <release-2.1.rst>`_
+   * - release 2.1
+     - f7eca95
+     - lemhi_roc_eco2
+     - metal-only ECO 2 on release 2.0's signed-off top (sign-off PASS at 31 checks), sign-off PASS, release PASS, 0 cells added, removed, resized or moved
+     - +0.168
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 217,377
+     - `release 2.1 <release-2.1.rst>`_
