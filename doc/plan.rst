@@ -924,7 +924,7 @@ command type and the one-hot execute state.
 runs a few hundred microns into a small spare input breaks the antenna rule,
 and the ECO may add no diode, so the gates are grouped by the registers they
 read and each group takes the cluster nearest those registers: three clusters
-within 70 to 180 um of their registers. The ECO checks the antenna rule on
+within 58 to 181 um of their registers. The ECO checks the antenna rule on
 every net that it touched and fails on a violation or on any cell that was
 added, removed, moved or resized. Its sign-off (``lemhi_roc_eco2``) proves
 the netlist against the patched sources and holds ports, pins, outline, clock
