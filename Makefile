@@ -227,6 +227,5 @@ include scripts/sim.mk
 include scripts/signoff.mk
 include scripts/spares.mk
 # read before the files whose rules name the ECO's results
-include scripts/eco2.mk
 include scripts/ci.mk
 include scripts/release.mk

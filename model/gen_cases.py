@@ -216,6 +216,28 @@ def triggers_case():
     # settings read back
     for index, address in enumerate((0x100, group_address(1, 0), 0x003, channel_address(9, 1))):
         case.read(3500 + READ_SPACING * index, address)
+
+    # command triggers into group 2, channel 40 with its periodic trigger disabled
+    case.write(4600, group_address(2, 1), 0x07)
+    case.write(4750, channel_address(40, 1), 0x0B)
+    case.write(4900, 0x009, 0x01)
+    case.write(5100, 0x009, 0xFE)
+    case.disc(5360, 35, 140)
+    case.write(5300, 0x009, 0x03, port=2)
+    case.disc(5375, 33, 90)
+    case.disc(5367, 34, 60)
+    case.disc(5369, 36, 20)
+    case.read(5500, 0x009)
+
+    # generator at 150 cycles with a broadcast command between its pulses and another on one of them
+    for index, data in enumerate((150, 0, 0, 0)):
+        case.write(5650 + 150 * index, 0x004 + index, data)
+    case.write(6250, 0x003, 0x03)
+    case.write(6450, 0x009, 0x01, chip=BROADCAST_ID)
+    case.write(6701, 0x009, 0x01)
+    case.write(6900, 0x003, 0x02)
+    case.read(7100, 0x003)
+    case.read(7350, 0x007)
     return case.finish()
 
 

@@ -32,6 +32,14 @@ CREDIT_DELAY = 2
 FIFO_WRITE_DELAY = 2
 RESYNC_END = RESYNC_ONES + 3
 
+# execution of a command with nothing ahead of it, in cycles after its stop bit
+STOP_BIT = FRAME_CYCLES - 1
+EXECUTE_UPSTREAM = 5
+EXECUTE_DOWNSTREAM = 4
+EXECUTE_BOUND = 32
+
+TRIG_CMD_ADDRESS = 0x09
+
 # margins that keep a case clear of those latencies
 GUARD = 40
 HOLD_MARGIN = 8
@@ -310,6 +318,9 @@ class LemhiModel:
         self.external_edges = set()
         self.external_taken = set()
         self.periodic_pulses = set()
+        self.command_pulses = set()
+        self.period_restart = None
+        self.phase_known = True
         self.fifo = collections.deque()
 
         # relay path
@@ -332,6 +343,7 @@ class LemhiModel:
         self.volatile_reads = []
         self.config_effects = []
         self.command_times = []
+        self.executions = []
 
     # configuration registers
 
@@ -386,7 +398,7 @@ class LemhiModel:
             self.volatile_reads.append((cycle, "status", (group, (local - 0x40) >> 2)))
         return self.groups[group].read(local, cycle)
 
-    def write_register(self, address, data, cycle):
+    def write_register(self, address, data, cycle, exact=False):
         if address < 0x100:
             counter = self.counter_for(address)
             if counter and not address & 1:
@@ -399,18 +411,24 @@ class LemhiModel:
                 self.port_enable = data & 0xF
             elif address == 0x03:
                 if data & 1 and not self.trigger_control & 1:
-                    self.period_count = 0
+                    self.restart_period(cycle, exact)
                 self.trigger_control = data & 3
-                self.config_effects.append(cycle)
+                if not exact:
+                    self.config_effects.append(cycle)
             elif 0x04 <= address <= 0x06:
                 self.period_shadow[address - 0x04] = data
             elif address == 0x07:
                 shadow = self.period_shadow
                 self.period = shadow[0] | shadow[1] << 8 | shadow[2] << 16 | data << 24
-                self.period_count = 0
-                self.config_effects.append(cycle)
+                self.restart_period(cycle, exact)
+                if not exact:
+                    self.config_effects.append(cycle)
             elif address == 0x08:
                 self.scratch = data
+            elif address == TRIG_CMD_ADDRESS and data & 1:
+                if not exact:
+                    raise CaseError(f"command trigger executed at cycle {cycle} behind other traffic")
+                self.command_pulses.add(cycle)
             return
         if address < 0x180:
             targets, local = range(GROUPS), address & 0x7F
@@ -422,10 +440,16 @@ class LemhiModel:
             self.groups[group].write(local, data)
         self.config_effects.append(cycle)
 
-    def execute(self, command, port, cycle):
+    def restart_period(self, cycle, exact):
+        # the count starts in the cycle after the write, so the first pulse comes N cycles after that
+        self.period_count = 0
+        self.period_restart = cycle + 1
+        self.phase_known = exact
+
+    def execute(self, command, port, cycle, exact=False):
         address = config_address(command)
         if packet_type(command) == TYPE_WRITE:
-            self.write_register(address, config_data(command), cycle)
+            self.write_register(address, config_data(command), cycle, exact)
             return None
         value = self.read_register(address, cycle)
         return reply_packet(command, self.chip_id, value)
@@ -462,7 +486,7 @@ class LemhiModel:
         self.last_frame_start[port] = cycle
         if receive_error(packet) is None:
             self.last_good_start[port] = cycle
-        self.arrivals[cycle + RX_QUEUE_DELAY].append((port, packet))
+        self.arrivals[cycle + RX_QUEUE_DELAY].append((port, packet, cycle + STOP_BIT))
 
     # hit path
 
@@ -478,7 +502,7 @@ class LemhiModel:
         common = set()
         if cycle - 2 in self.external_taken:
             common.add(TRIG_EXTERNAL)
-        if cycle - 2 in self.periodic_pulses:
+        if cycle - 2 in self.periodic_pulses or cycle - 2 in self.command_pulses:
             common.add(TRIG_PERIODIC)
         writes = set(self.writes.pop(cycle, []))
         if common:
@@ -529,9 +553,14 @@ class LemhiModel:
     def top_trigger_step(self, cycle):
         if cycle in self.external_edges and self.trigger_control & 2:
             self.external_taken.add(cycle)
+        if self.period_restart == cycle:
+            self.period_count = 0
+            return
         if self.trigger_control & 1 and self.period > 0:
             self.period_count += 1
             if self.period_count >= self.period:
+                if not self.phase_known:
+                    raise CaseError(f"periodic pulse at cycle {cycle} depends on when the generator was started")
                 self.period_count = 0
                 self.periodic_pulses.add(cycle)
 
@@ -575,18 +604,22 @@ class LemhiModel:
         return packet_type(packet) in (TYPE_WRITE, TYPE_READ) and packet_chip(packet) == self.chip_id
 
     def router_step(self, cycle):
-        for port, packet in self.arrivals.pop(cycle, []):
+        for port, packet, stop in self.arrivals.pop(cycle, []):
             problem = receive_error(packet)
             if problem:
                 self.count(("rx_err", port), cycle)
                 continue
             if len(self.receive_queues[port]) >= RECEIVE_QUEUE_DEPTH:
                 raise CaseError(f"receive queue overflow on port {port} at cycle {cycle}")
-            self.receive_queues[port].append(packet)
+            self.receive_queues[port].append((packet, stop, cycle))
 
         for port in range(PORTS):
             if self.receive_queues[port] and self.head_state[port] is None:
-                self.head_state[port] = self.classify(port, self.receive_queues[port][0], cycle)
+                packet, stop, arrival = self.receive_queues[port][0]
+                self.head_state[port] = self.classify(port, packet, cycle)
+                delay = EXECUTE_UPSTREAM if port == self.upstream else EXECUTE_DOWNSTREAM
+                self.head_state[port]["due"] = stop + delay
+                self.head_state[port]["clear"] = arrival == cycle
 
         self.configuration_step(cycle)
         self.load_replies(cycle)
@@ -623,6 +656,8 @@ class LemhiModel:
             state = self.head_state[port]
             if not state or not state["command"]:
                 continue
+            if cycle < state["due"]:
+                continue
             packet = state["packet"]
             answered = packet_type(packet) == TYPE_READ
             if answered and self.replies[port] is not None:
@@ -634,7 +669,9 @@ class LemhiModel:
                 if other != port and cycle - when < COMMAND_MARGIN:
                     raise CaseError(f"commands from ports {other} and {port} meet at cycle {cycle}")
             self.command_times.append((cycle, port))
-            reply = self.execute(packet, port, cycle)
+            exact = state["clear"] and cycle == state["due"]
+            self.executions.append((cycle, port, exact))
+            reply = self.execute(packet, port, cycle, exact)
             if reply is not None:
                 self.replies[port] = (cycle + CONFIG_REPLY_DELAY, reply)
                 self.last_reply[port] = cycle + CONFIG_REPLY_DELAY

@@ -4,8 +4,12 @@ import pytest
 
 from lemhi_model import (
     BROADCAST_ID,
+    EXECUTE_DOWNSTREAM,
+    EXECUTE_UPSTREAM,
     FWD_TIMEOUT,
     OWN_CHIP_ID,
+    STOP_BIT,
+    TRIG_CMD_ADDRESS,
     TYPE_HIT,
     TYPE_READ,
     TYPE_WRITE,
@@ -312,3 +316,131 @@ def test_coincident_requests_give_one_flagged_external_hit():
     hits = [packet for packet in hits_of(predict(events)[0]) if field(packet, 10, 6) == 19]
     assert len(hits) == 1
     assert (field(hits[0], 16, 32), field(hits[0], 56, 2), field(hits[0], 58, 1)) == (1002, 2, 1)
+
+
+# command trigger
+
+def command(port=0, data=0x01, chip=OWN_CHIP_ID):
+    return config_packet(TYPE_WRITE, chip, TRIG_CMD_ADDRESS, data)
+
+
+def hit_fields(packet):
+    return field(packet, 10, 6), field(packet, 16, 32), field(packet, 56, 2), field(packet, 58, 1)
+
+
+def periodic_setup(period=0, run=False, enable=0x02):
+    events = [Event("P", 100, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x101, enable)))]
+    if period:
+        for index in range(4):
+            data = (period >> (8 * index)) & 0xFF
+            events.append(Event("P", 250 + 150 * index, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x04 + index, data))))
+    if run:
+        events.append(Event("P", 1000, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x03, 0x01))))
+    return events
+
+
+@pytest.mark.parametrize("port, delay", [(0, EXECUTE_UPSTREAM), (2, EXECUTE_DOWNSTREAM)])
+def test_command_timestamp_counts_from_stop_bit(port, delay):
+    start = 1500
+    events = periodic_setup() + [Event("P", start, (port, command(port))), Event("E", 7000)]
+    departures, model = predict(events)
+    hits = hits_of(departures)
+    assert len(hits) == 64
+    assert {hit_fields(packet)[1:] for packet in hits} == {(start + STOP_BIT + delay, 1, 0)}
+    assert model.executions[-1] == (start + STOP_BIT + delay, port, True)
+
+
+def test_command_trigger_ignores_trig_ctrl_and_period():
+    events = periodic_setup() + [Event("P", 1500, (0, command())), Event("E", 7000)]
+    _, model = predict(events)
+    assert (model.trigger_control, model.period) == (0, 0)
+    assert model.periodic_pulses == set()
+
+
+def test_command_gated_by_group_and_channel_enables():
+    events = periodic_setup() + [
+        Event("P", 300, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x200 | 1 << 7 | 0x01, 0x05))),
+        Event("P", 500, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x200 | 0x40 + 4 * 3 + 1, 0x0E))),
+        Event("P", 700, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x200 | 0x40 + 4 * 5 + 1, 0x0B))),
+        Event("P", 1500, (0, command())),
+        Event("E", 7000),
+    ]
+    channels = {hit_fields(packet)[0] for packet in hits_of(predict(events)[0])}
+    assert channels == set(range(64)) - set(range(16, 32)) - {3, 5}
+
+
+def test_command_with_bit_zero_clear_does_nothing_and_reads_zero():
+    events = periodic_setup() + [
+        Event("P", 1500, (0, command(data=0xFE))),
+        Event("P", 1700, (0, config_packet(TYPE_READ, OWN_CHIP_ID, TRIG_CMD_ADDRESS))),
+        Event("E", 3000),
+    ]
+    departures, _ = predict(events)
+    assert hits_of(departures) == []
+    replies = [packet for _, _, packet in departures if field(packet, 0, 2) == TYPE_READ]
+    assert [field(packet, 20, 8) for packet in replies] == [0]
+
+
+def test_generator_starts_the_cycle_after_execution():
+    events = periodic_setup(period=200, run=True, enable=0) + [Event("E", 3000)]
+    _, model = predict(events)
+    started = 1000 + STOP_BIT + EXECUTE_UPSTREAM
+    assert min(model.periodic_pulses) == started + 1 + 200
+
+
+def test_command_between_generator_pulses_keeps_phase():
+    events = periodic_setup(period=300, run=True) + [
+        Event("P", 1450, (0, command())),
+        Event("P", 1700, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x03, 0x00))),
+        Event("E", 16000),
+    ]
+    departures, model = predict(events)
+    first = 1000 + STOP_BIT + EXECUTE_UPSTREAM + 1 + 300
+    assert sorted(model.periodic_pulses) == [first, first + 300]
+    executed = 1450 + STOP_BIT + EXECUTE_UPSTREAM
+    assert model.command_pulses == {executed}
+    stamps = sorted({hit_fields(packet)[1] for packet in hits_of(departures)})
+    assert stamps == sorted([first, first + 300, executed])
+
+
+def test_command_on_a_generator_pulse_is_one_request():
+    first = 1000 + STOP_BIT + EXECUTE_UPSTREAM + 1 + 300
+    start = first - STOP_BIT - EXECUTE_UPSTREAM
+    events = periodic_setup(period=300, run=True) + [
+        Event("P", start, (0, command())),
+        Event("P", 1500, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x03, 0x00))),
+        Event("E", 8000),
+    ]
+    hits = hits_of(predict(events)[0])
+    assert len(hits) == 64
+    assert {hit_fields(packet)[1:] for packet in hits} == {(first, 1, 0)}
+
+
+def test_busy_channel_loses_command_trigger():
+    executed = 1500 + STOP_BIT + EXECUTE_UPSTREAM
+    events = periodic_setup() + [
+        Event("P", 300, (0, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x101, 0x03))),
+        Event("D", executed - 4, (7, 50)),
+        Event("P", 1500, (0, command())),
+        Event("E", 7000),
+    ]
+    hits = [hit_fields(packet) for packet in hits_of(predict(events)[0]) if field(packet, 10, 6) == 7]
+    assert hits == [(7, executed - 4, 0, 1)]
+
+
+def test_broadcast_command_is_forwarded_and_fired():
+    packet = command(chip=BROADCAST_ID)
+    events = periodic_setup() + [Event("P", 1500, (0, packet)), Event("E", 7000)]
+    departures, model = predict(events)
+    assert sorted(port for _, port, sent in departures if sent == packet) == [1, 2, 3]
+    assert model.command_pulses == {1500 + STOP_BIT + EXECUTE_UPSTREAM}
+
+
+def test_command_behind_another_is_refused():
+    events = periodic_setup() + [
+        Event("P", 1500, (1, config_packet(TYPE_WRITE, OWN_CHIP_ID, 0x08, 0x11))),
+        Event("P", 1501, (0, command())),
+        Event("E", 7000),
+    ]
+    with pytest.raises(CaseError):
+        predict(events)

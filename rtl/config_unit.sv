@@ -18,6 +18,7 @@ module config_unit (
   output logic        ext_enable,
   output logic [31:0] period,
   output logic        period_load,
+  output logic        trig_command,
   input  logic [3:0]  rx_error_inc,
   input  logic [3:0]  tx_drop_inc,
   input  logic        relay_drop_inc,
@@ -96,6 +97,10 @@ module config_unit (
   assign group_access = all_groups_space || group_space;
   assign group_index = group_space ? address[8:7] : 2'd0;
   assign global_write = execute && is_write && global_space;
+
+  // TRIG_CMD (0x09) is write only: a write with bit 0 set is one pulse on the
+  // periodic trigger line in the cycle of the write. It stores nothing and reads 0.
+  assign trig_command = global_write && (address[7:0] == 8'h09) && write_data[0];
 
   assign cmd_take = cmd_valid && (state == IDLE);
   assign reply_valid = state == REPLY;

@@ -33,6 +33,7 @@ module lemhi_roc (
   logic         ext_enable;
   logic [31:0]  period;
   logic         period_load;
+  logic         trig_command;
 
   logic [3:0]   grp_sel;
   logic         grp_write;
@@ -91,6 +92,7 @@ module lemhi_roc (
     .period_load(period_load),
     .periodic_run(periodic_run),
     .ext_enable(ext_enable),
+    .trig_command(trig_command),
     .ts_out(ts),
     .trig_periodic_out(trig_periodic),
     .trig_external_out(trig_external)
@@ -305,6 +307,7 @@ module lemhi_roc (
     .ext_enable(ext_enable),
     .period(period),
     .period_load(period_load),
+    .trig_command(trig_command),
     .rx_error_inc(rx_error_inc),
     .tx_drop_inc(tx_drop_inc),
     .relay_drop_inc(relay_drop_inc),

@@ -6,6 +6,7 @@ module timestamp_gen (
   input  logic        period_load,
   input  logic        periodic_run,
   input  logic        ext_enable,
+  input  logic        trig_command,
   output logic [31:0] ts_out,
   output logic        trig_periodic_out,
   output logic        trig_external_out
@@ -91,6 +92,7 @@ module timestamp_gen (
   assign ext_edge = ext_sync && !ext_last;
 
   // outputs to the partitions
+  // A command trigger shares the periodic line and leaves the interval count alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ts_out <= '0;
@@ -98,7 +100,7 @@ module timestamp_gen (
       trig_external_out <= 1'b0;
     end else begin
       ts_out <= {count_high, count_low};
-      trig_periodic_out <= periodic_pulse;
+      trig_periodic_out <= periodic_pulse || trig_command;
       trig_external_out <= ext_edge && ext_enable;
     end
   end

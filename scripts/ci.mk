@@ -1,8 +1,7 @@
-# checks of every landing: function sign-off of both levels and of ECO 2's
-# patched sources, the patched model's tests, the unit bench of the counters
-# and its self-test, the bench's FIFO rate on a slowed collector, the
-# partition through global placement with its spares, the top through
-# floorplan, early sign-off and the floorplan rules
+# checks of every landing: the model's tests, function sign-off of both
+# levels, the unit bench of the counters and its self-test, the bench's FIFO
+# rate on a slowed collector, the partition through global placement with its
+# spares, the top through floorplan, early sign-off and the floorplan rules
 
 CI_DIR = build/ci
 CI_VIEWS = $(CI_DIR)/views
@@ -13,19 +12,18 @@ CI_SRAM_VIEWS = $(foreach sram,$(SRAMS),$(CI_VIEWS)/$(sram).lef $(CI_VIEWS)/$(sr
 
 .PHONY: ci ci-model ci-function ci-spares ci-early ci-floorplan ci-selftest
 
-ci: ci-model eco2-model ci-function bench-selftest counter-test counter-selftest ci-flow ci-spares ci-early ci-floorplan ci-selftest
+ci: ci-model ci-function bench-selftest counter-test counter-selftest ci-flow ci-spares ci-early ci-floorplan ci-selftest
 	@echo "CI: every check passed"
 
 ci-model:
 	$(PYTHON) -m pytest -q model/test_model.py
 
 # an open item on the pending list keeps the verdict OPEN, which exits 0
-ci-function: $(ECO2_DESIGN)
+ci-function:
 	set -e; for level in $(LEVELS); do \
 		signoff run -j $(NUM_CORES) signoff/$$level.toml --only lock,design,bench,coverage,mutants \
 			--out build/signoff/ci-$$level; \
 	done
-	signoff run -j $(NUM_CORES) signoff/$(ECO2_SIGNOFF).toml --only lock,design,bench --out build/signoff/ci-$(ECO2_SIGNOFF)
 
 # the spare report and its self-test on the partition's global placement
 ci-spares: spare-report-ci spare-selftest-ci

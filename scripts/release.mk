@@ -1,22 +1,22 @@
-# the whole sign-off: release 2.0 at both levels, then ECO 2 on its top,
-# whose top is the release, with its own checks and hand-off views
+# the whole sign-off of both levels, the release run of the top, and the
+# own checks and hand-off views of the routed top
 
 TOP_FINAL ?= $(TOP_ECO_RESULTS)/6_final.odb
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff signoff-levels signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO2_SIGNOFF) signoff-release \
-	signoff-simulations signoff-checks handoff handoff-selftest eco2-pins
+.PHONY: signoff signoff-levels signoff-$(PARTITION) signoff-$(TOP) signoff-release \
+	signoff-simulations signoff-checks handoff handoff-selftest
 
 # Every step runs even when one before it fails, so that one pass lists every
 # miss, and the target fails if any step did. The simulations need only the
 # netlists, so they run beside the levels' sign-off under make -j, and the
 # release run of the top beside the checks.
 signoff:
-	$(MAKE) -k signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO2_SIGNOFF) signoff-simulations; levels=$$?; \
+	$(MAKE) -k signoff-$(PARTITION) signoff-$(TOP) signoff-simulations; levels=$$?; \
 	$(MAKE) -k signoff-release signoff-checks; checks=$$?; \
 	test $$levels -eq 0 -a $$checks -eq 0
 
-signoff-levels: signoff-$(PARTITION) signoff-$(TOP) signoff-$(ECO2_SIGNOFF) signoff-release
+signoff-levels: signoff-$(PARTITION) signoff-$(TOP) signoff-release
 
 signoff-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 	signoff run -j $(NUM_CORES) signoff/$(PARTITION).toml $(SIGNOFF_ARGS)
@@ -25,34 +25,27 @@ signoff-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 signoff-$(TOP): $(TOP_FINAL) signoff-$(PARTITION)
 	signoff run -j $(NUM_CORES) signoff/$(TOP).toml $(SIGNOFF_ARGS)
 
-# the ECO's top, with the partition of release 2.0
-signoff-$(ECO2_SIGNOFF): $(ECO2_FINAL) $(ECO2_NETLIST) $(ECO2_DESIGN) signoff-$(PARTITION)
-	signoff run -j $(NUM_CORES) signoff/$(ECO2_SIGNOFF).toml $(SIGNOFF_ARGS)
-
-# The release run's record check reads runs/signoff.csv, which the ECO's own
+# The release run's record check reads runs/signoff.csv, which the top's own
 # run renews under SIGNOFF_ARGS=--record, so it runs after that run. It names
 # the run's report rather than its phony target, which would run it again.
-signoff-release: $(ECO2_FINAL)
-	@test -f $(SIGNOFF_DIR)/$(ECO2_SIGNOFF)/report.json || { echo "signoff-release: no run of signoff-$(ECO2_SIGNOFF) yet"; exit 1; }
-	signoff run -j $(NUM_CORES) signoff/$(ECO2_SIGNOFF).toml --release --out $(SIGNOFF_DIR)/release-$(ECO2_SIGNOFF)
+signoff-release: $(TOP_FINAL)
+	@test -f $(SIGNOFF_DIR)/$(TOP)/report.json || { echo "signoff-release: no run of signoff-$(TOP) yet"; exit 1; }
+	signoff run -j $(NUM_CORES) signoff/$(TOP).toml --release --out $(SIGNOFF_DIR)/release-$(TOP)
 
-# The partition's checks run on release 2.0's partition, and the top's on
-# the ECO's netlist with the patched sources. The counters' unit bench and
-# the top bench's run across the HIT_WRITES wrap stand in for the sign-off
-# bench, which cannot reach the wrap.
-signoff-simulations: $(ECO_RESULTS)/6_final.odb $(ECO2_FINAL) $(ECO2_DESIGN)
-	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) sim-selftest counter-selftest wrap-selftest; partition=$$?; \
-	$(MAKE) -k $(ECO2_SIMULATIONS) scan-sim-$(TOP) reset-sim-$(TOP) counter-test wrap-test; top=$$?; \
-	test $$partition -eq 0 -a $$top -eq 0
+# The counters' unit bench and the top bench's run across the HIT_WRITES
+# wrap stand in for the sign-off bench, which cannot reach the wrap.
+signoff-simulations: $(ECO_RESULTS)/6_final.odb $(TOP_FINAL)
+	$(MAKE) -k scan-sim-$(PARTITION) reset-sim-$(PARTITION) sim-selftest scan-sim-$(TOP) reset-sim-$(TOP) \
+		counter-test counter-selftest wrap-test wrap-selftest
 
 # The hand-off's SDC check reads the top's flat timing, and its self-test
 # reads the finished hand-off, so each runs after the one before, also under
-# make -j.
+# make -j. The pins of both levels are compared with release 2.1's.
 signoff-checks:
-	$(MAKE) -k $(ECO2_CHECKS) flat-timing clock-report check-targets targets-selftest worst-paths worst-paths-selftest \
+	$(MAKE) -k flat-timing clock-report check-targets targets-selftest worst-paths worst-paths-selftest \
 		spare-report spare-selftest; checks=$$?; \
-	$(MAKE) $(ECO2_CHECKS) handoff && $(MAKE) $(ECO2_CHECKS) handoff-selftest; handoff=$$?; \
-	$(MAKE) eco2-pins && $(MAKE) pins-compare PINS_BEFORE=$(ECO2_DIR)/pins && $(MAKE) pins-selftest; pins=$$?; \
+	$(MAKE) handoff && $(MAKE) handoff-selftest; handoff=$$?; \
+	$(MAKE) pins-compare && $(MAKE) pins-selftest; pins=$$?; \
 	test $$checks -eq 0 -a $$handoff -eq 0 -a $$pins -eq 0
 
 # hand-off views of the routed top
@@ -136,19 +129,28 @@ handoff-selftest:
 	$(PYTHON_EXE) scripts/handoff_selftest.py --selftest $(HANDOFF_SELFTEST) $(HANDOFF_CHECK_ARGS) --views $(HANDOFF) \
 		--out $(HANDOFF_SELFTEST)/check
 
-# release 2.0's pins, from its signed-off top in this run
-eco2-pins: $(TOP_ECO_RESULTS)/6_final.odb
-	rm -rf $(ECO2_DIR)/pins
-	mkdir -p $(ECO2_DIR)/pins
-	cp $(MACRO_DIR)/$(PARTITION).lef $(ECO2_DIR)/pins/
-	PINS_DB=$< PINS_LEF=$(ECO2_DIR)/pins/$(TOP).lef openroad -exit -no_init -threads 1 scripts/write_pins.tcl \
-		> $(ECO2_DIR)/pins/write.log 2>&1 || { tail -n 20 $(ECO2_DIR)/pins/write.log; exit 1; }
-
 # pins of both levels' hand-off LEF against an earlier release's, which
-# PINS_BEFORE names (a folder with lemhi_roc.lef and channel_group.lef)
-PINS_BEFORE ?=
+# PINS_BEFORE names (a folder with lemhi_roc.lef and channel_group.lef); by
+# default release 2.1's pins as runs/pins-2.1/ keeps them
+PINS_BEFORE ?= runs/pins-2.1
 PINS_SELFTEST = build/pins_selftest
-.PHONY: pins-compare pins-selftest
+.PHONY: pins-compare pins-selftest pins-reference
+
+# runs/pins-2.1/ is generated by this target from release 2.1's hand-off LEF
+# of the top and view LEF of the partition, in a folder that PINS_FROM names
+# with the release and run that PINS_NOTE gives: every line outside the
+# obstruction blocks, under a comment that says where it came from.
+PINS_FROM ?=
+PINS_NOTE ?=
+PINS_REFERENCE ?= runs/pins-2.1
+pins-reference:
+	@test -n "$(PINS_FROM)" -a -n "$(PINS_NOTE)" || { echo "pins-reference: set PINS_FROM and PINS_NOTE"; exit 1; }
+	mkdir -p $(PINS_REFERENCE)
+	set -e; for level in $(TOP) $(PARTITION); do \
+		{ echo "# $$level: pins of $(PINS_NOTE), written by make pins-reference (obstructions left out)"; \
+		  awk '/^  OBS/ {obs = 1} !obs {print} obs && /^  END$$/ {obs = 0}' $(PINS_FROM)/$$level.lef; } \
+			> $(PINS_REFERENCE)/$$level.lef; \
+	done
 
 pins-compare:
 	@test -n "$(PINS_BEFORE)" || { echo "pins-compare: PINS_BEFORE names no folder"; exit 1; }

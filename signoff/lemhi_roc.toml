@@ -21,3 +21,14 @@ name = "hit_writes_saturates"
 patch = "tests/faults/hit_writes_saturates.patch"
 command = "make counter-test"
 says = "HIT_WRITES read ffff, expected 0002"
+
+# TRIG_CMD: the command pulse dropped, and delayed by one register stage
+[[fault]]
+name = "trig_cmd_dropped"
+patch = "tests/faults/trig_cmd_dropped.patch"
+fails = "bench"
+
+[[fault]]
+name = "trig_cmd_delayed"
+patch = "tests/faults/trig_cmd_delayed.patch"
+fails = "bench"

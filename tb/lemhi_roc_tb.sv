@@ -109,6 +109,7 @@ module lemhi_roc_tb;
   localparam int TRIG_CTRL_ADDR = 'h03;
   localparam int PERIOD_ADDR = 'h04;
   localparam int SCRATCH_ADDR = 'h08;
+  localparam int TRIG_CMD_ADDR = 'h09;
   localparam int RX_ERR_ADDR = 'h10;
   localparam int TX_DROP_ADDR = 'h18;
   localparam int RELAY_DROP_ADDR = 'h20;
@@ -289,6 +290,10 @@ module lemhi_roc_tb;
       unsure_requests[c].delete();
     end
     periodic_clear();
+    commands_sent.delete();
+    command_executions.delete();
+    command_floating = 1'b0;
+    periodic_stamps.delete();
     refused_idle = 0;
     for (int c = 0; c < channel_count; c++)
       conversion_count[c] = 0;
@@ -318,6 +323,8 @@ module lemhi_roc_tb;
                         expected[channel][0].lost_unsure ? int'(packet[58]) : expected[channel][0].lost);
     if (packet !== wanted)
       report("error", "HITS", $sformatf("got %s, expected %s", describe(packet), describe(wanted)));
+    if (packet[57:56] == 1)
+      periodic_stamps[int'(packet[47:16])]++;
     void'(expected[channel].pop_front());
     hits_matched++;
   endfunction
@@ -372,10 +379,83 @@ module lemhi_roc_tb;
       relayed[port].push_back(packet);
   endfunction
 
+  // a command pulse and a generator pulse in one cycle share the periodic line, so they are one request
+  function automatic void add_request(int channel, int at, int kind, bit optional);
+    foreach (requests[channel][i])
+      if (kind == 1 && requests[channel][i].kind == 1 && requests[channel][i].at == at) begin
+        if (!optional)
+          requests[channel][i].optional = 1'b0;
+        return;
+      end
+    requests[channel].push_back('{at, kind, optional});
+  endfunction
+
   function automatic void periodic_requests(int pulse, bit optional);
     for (int c = 0; c < channel_count; c++)
       if (type_enabled(c, 1))
-        requests[c].push_back('{pulse + 2, 1, optional});
+        add_request(c, pulse + 2, 1, optional);
+  endfunction
+
+  // command triggers. An unobstructed TRIG_CMD is executed a fixed number of cycles after its stop bit. One
+  // with traffic ahead is only bounded, and the first channel that converts fixes its cycle for all.
+  typedef struct {
+    int port;
+    int tag;
+    int delay;
+    bit fixed;
+  } command_t;
+
+  command_t commands_sent[$];
+  int command_tag = 1000000;
+  int command_executions[$];
+  bit command_floating = 1'b0;
+  int command_earliest = 0;
+  int command_latest = 0;
+  int periodic_stamps[int];
+
+  function automatic void command_requests(int executed);
+    command_executions.push_back(executed);
+    for (int c = 0; c < channel_count; c++)
+      if (type_enabled(c, 1))
+        add_request(c, executed + 2, 1, 1'b0);
+  endfunction
+
+  function automatic int frame_start(int port, int tag);
+    for (int k = send_started[port].size() - 1; k >= 0; k--)
+      if (send_started[port][k].tag == tag)
+        return send_started[port][k].start;
+    return -1000000;
+  endfunction
+
+  function automatic void follow_commands(bit started[64]);
+    for (int i = commands_sent.size() - 1; i >= 0; i--) begin
+      int stop;
+      stop = frame_start(commands_sent[i].port, commands_sent[i].tag) + 65;
+      if (stop < 0)
+        continue;
+      if (commands_sent[i].fixed) begin
+        command_requests(stop + commands_sent[i].delay);
+      end else begin
+        command_floating = 1'b1;
+        command_earliest = stop + commands_sent[i].delay;
+        command_latest = stop + 32;
+      end
+      commands_sent.delete(i);
+    end
+    if (!command_floating)
+      return;
+    for (int c = 0; c < channel_count; c++)
+      if (command_floating && type_enabled(c, 1) && unexplained(c, started)) begin
+        if (cycle - 3 < command_earliest || cycle - 3 > command_latest)
+          report("error", "COMMAND", $sformatf("command trigger executed in cycle %0d, expected from cycle %0d to %0d",
+                                               cycle - 3, command_earliest, command_latest));
+        command_floating = 1'b0;
+        command_requests(cycle - 3);
+      end
+    if (command_floating && cycle - 3 > command_latest) begin
+      command_floating = 1'b0;
+      report("error", "COMMAND", $sformatf("no command trigger by cycle %0d, 32 cycles after its stop bit", command_latest));
+    end
   endfunction
 
   function automatic int periodic_channels();
@@ -414,6 +494,8 @@ module lemhi_roc_tb;
         log_pulse(periodic_next);
       periodic_next += periodic_interval;
     end
+    if (commands_sent.size() > 0 || command_floating)
+      follow_commands(started);
     if (periodic_waiting)
       for (int c = 0; c < channel_count; c++)
         if (periodic_waiting && type_enabled(c, 1) && unexplained(c, started)) begin
@@ -641,9 +723,51 @@ module lemhi_roc_tb;
   endtask
 
   task automatic cfg_write(int port, int address, int data, int chip = -1);
+    if (address == TRIG_CMD_ADDR) begin
+      void'(command_write(port, data, chip));
+      return;
+    end
     send(port, config_packet(TYPE_WRITE, chip < 0 ? own_id : chip, address, data));
     if (chip < 0 || chip == own_id || (chip == 255 && port == upstream))
       mirror_write(port, address, data);
+  endtask
+
+  // a TRIG_CMD write, tagged so that its stop bit can be found. at holds the frame back to an absolute cycle.
+  function automatic int command_write(int port, int data, int chip = -1, bit fixed = 1'b1, int at = -1000000);
+    int tag;
+    tag = command_tag++;
+    send_queue[port].push_back(packet_frame(config_packet(TYPE_WRITE, chip < 0 ? own_id : chip, TRIG_CMD_ADDR, data), 0,
+                                            at, tag));
+    if (data[0] && (chip < 0 || chip == own_id || (chip == 255 && port == upstream)))
+      commands_sent.push_back('{port, tag, port == upstream ? 5 : 4, fixed});
+    return tag;
+  endfunction
+
+  task automatic wait_started(int port, int tag, output int start);
+    int deadline;
+    deadline = cycle + 3000;
+    start = frame_start(port, tag);
+    while (start < -1000 && cycle < deadline) begin
+      step();
+      start = frame_start(port, tag);
+    end
+    if (start < -1000)
+      report("error", "COMMAND", $sformatf("TRIG_CMD frame never started on port %0d", port));
+  endtask
+
+  // every type 1 hit since the last call carries one of the given timestamps, and each the given number of times
+  task automatic check_periodic_stamps(string where, int stamps[$], int channels);
+    foreach (stamps[i])
+      if (!periodic_stamps.exists(stamps[i]))
+        report("error", "COMMAND", $sformatf("%s: no periodic hit with timestamp %0d", where, stamps[i]));
+      else if (periodic_stamps[stamps[i]] != channels)
+        report("error", "COMMAND", $sformatf("%s: %0d periodic hits with timestamp %0d, expected %0d", where,
+                                             periodic_stamps[stamps[i]], stamps[i], channels));
+    foreach (periodic_stamps[stamp])
+      if (!(stamp inside {stamps}))
+        report("error", "COMMAND", $sformatf("%s: %0d periodic hits with timestamp %0d", where, periodic_stamps[stamp],
+                                             stamp));
+    periodic_stamps.delete();
   endtask
 
   task automatic wait_reply(int port, int address, output int data, input int limit = 3000);
@@ -1025,6 +1149,9 @@ module lemhi_roc_tb;
 
   task automatic test_broadcast();
     bit [63:0] packet;
+    int tag;
+    int start;
+    int stamps[$];
 
     packet = config_packet(TYPE_WRITE, 255, SCRATCH_ADDR, 'h5a);
     send(0, packet);
@@ -1083,6 +1210,44 @@ module lemhi_roc_tb;
       expect_read(0, TX_DROP_ADDR + 2 * p + 1, 0);
     end
     expect_quiet("broadcast");
+
+    // a broadcast TRIG_CMD into two chips with their own trigger settings, which it leaves as they were
+    for (int round = 0; round < 2; round++) begin
+      apply_reset(8, round == 0 ? 37 : 201);
+      cfg_write(0, group_addr(2, GROUP_TRIG_EN), 6);
+      cfg_write(0, PERIOD_ADDR, round == 0 ? 'h2c : 'h57);
+      cfg_write(0, PERIOD_ADDR + 1, round == 0 ? 'h01 : 'h04);
+      cfg_write(0, PERIOD_ADDR + 2, 0);
+      cfg_write(0, PERIOD_ADDR + 3, 0);
+      cfg_write(0, TRIG_CTRL_ADDR, round == 0 ? 3 : 2);
+      cfg_sync(0);
+      if (round == 0)
+        wait_pulses(2);
+      packet = config_packet(TYPE_WRITE, 255, TRIG_CMD_ADDR, 1);
+      tag = command_write(0, 1, 255);
+      wait_started(0, tag, start);
+      expect_forwarded(4'b1110, packet);
+      expect_reads(0, '{TRIG_CTRL_ADDR, PERIOD_ADDR, PERIOD_ADDR + 1, PERIOD_ADDR + 2, PERIOD_ADDR + 3},
+                   round == 0 ? '{3, 'h2c, 'h01, 0, 0} : '{2, 'h57, 'h04, 0, 0});
+      if (round == 0) begin
+        wait_pulses(periodic_log.size() + 2);
+        check_spacing(0, 300, "generator across a broadcast command");
+        cfg_write(0, TRIG_CTRL_ADDR, 2);
+        cfg_sync(0);
+      end else begin
+        // from a downstream port the broadcast goes upstream and fires nothing here
+        void'(command_write(3, 1, 255));
+        expect_relayed(0, packet);
+      end
+      step(20);
+      external();
+      wait_hits(150 * 66);
+      stamps = '{start + 65 + 5};
+      foreach (periodic_log[i])
+        stamps.push_back(periodic_log[i]);
+      check_periodic_stamps($sformatf("broadcast command into chip %0d", own_id), stamps, 16);
+      expect_quiet("broadcast command");
+    end
   endtask
 
   task automatic test_heldport();
@@ -1338,6 +1503,10 @@ module lemhi_roc_tb;
     int addresses[$];
     int values[$];
     bit [63:0] packet;
+    int at;
+    int tag;
+    int start;
+    int data;
 
     // reset values
     addresses = '{'h00, 'h01, 'h02, 'h03, 'h04, 'h05, 'h06, 'h07, 'h08, 'h09, 'h0f, 'h22, 'h7f, 'hff, 'h180, 'h1ff};
@@ -1465,6 +1634,34 @@ module lemhi_roc_tb;
     cfg_write(0, RX_ERR_ADDR + 2, 'h55);
     cfg_write(0, RX_ERR_ADDR + 5, 'h77);
     expect_reads(0, '{RX_ERR_ADDR + 2, RX_ERR_ADDR + 3, RX_ERR_ADDR + 4, RX_ERR_ADDR + 5}, '{0, 0, 3, 0});
+
+    // a command behind group reads from the three downstream ports, one timestamp in all 64 channels
+    cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 2);
+    cfg_sync(0);
+    periodic_stamps.delete();
+    at = absolute + 20;
+    for (int p = 1; p < port_count; p++)
+      send_queue[p].push_back(packet_frame(config_packet(TYPE_READ, own_id, group_addr(p, GROUP_TRIG_EN), 0), 0, at - 1));
+    tag = command_write(0, 1, -1, 1'b0, at);
+    wait_started(0, tag, start);
+    for (int p = 1; p < port_count; p++)
+      if (send_started[p][send_started[p].size() - 1].start != start - 1)
+        report("error", "BENCH", $sformatf("read on port %0d did not start one cycle before the command", p));
+    for (int p = 1; p < port_count; p++) begin
+      wait_reply(p, group_addr(p, GROUP_TRIG_EN), data);
+      if (data != 2)
+        report("error", "CONFIG", $sformatf("GROUP_TRIG_EN of group %0d read %02h, expected 02", p, data));
+    end
+    wait_hits(64 * 66 + 1500);
+    if (command_executions.size() == 0)
+      report("error", "COMMAND", "command trigger behind other commands never seen");
+    else begin
+      $display("note: command behind three reads executed %0d cycles after its stop bit",
+               command_executions[command_executions.size() - 1] - start - 65);
+      check_periodic_stamps("command behind other traffic", '{command_executions[command_executions.size() - 1]}, 64);
+    end
+    cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 0);
+    cfg_sync(0);
     expect_quiet("config");
   endtask
 
@@ -1490,6 +1687,11 @@ module lemhi_roc_tb;
     int next_pulse;
     int loaded;
     int pairs[4] = '{'h05, 'h07, 'h0b, 'h0d};
+    int tag;
+    int between;
+    int executed;
+    int stamps[$];
+    int none[$];
 
     cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 7);
     cfg_write(0, TRIG_CTRL_ADDR, 2);
@@ -1642,6 +1844,77 @@ module lemhi_roc_tb;
       cfg_write(0, ALL_GROUPS + channel_reg(c, 1), 'h0f);
     cfg_sync(0);
     wait_hits(400 * 66);
+    periodic_stamps.delete();
+
+    // command triggers, with group 1, channel 5 and channel 40 left out
+    cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 3);
+    cfg_write(0, group_addr(1, GROUP_TRIG_EN), 5);
+    cfg_write(0, group_addr(0, channel_reg(5, 1)), 'h0b);
+    cfg_write(0, group_addr(2, channel_reg(8, 1)), 'h0e);
+    cfg_sync(0);
+    tag = command_write(0, 1);
+    wait_started(0, tag, start);
+    wait_hits(46 * 66 + 1000);
+    check_periodic_stamps("upstream command", '{start + 65 + 5}, 46);
+    tag = command_write(2, 'h81);
+    wait_started(2, tag, start);
+    wait_hits(46 * 66 + 1000);
+    check_periodic_stamps("downstream command", '{start + 65 + 4}, 46);
+
+    // bit 0 clear fires nothing, and the register reads 0
+    void'(command_write(0, 'hfe));
+    wait_sent(0);
+    step(100);
+    expect_read(0, TRIG_CMD_ADDR, 0);
+    check_periodic_stamps("TRIG_CMD with bit 0 clear", none, 0);
+
+    // channel 3 converting when the command arrives, channel 49 with a threshold edge in the same cycle
+    tag = command_write(0, 1);
+    wait_started(0, tag, start);
+    executed = start + 65 + 5;
+    wait_until(executed - 2);
+    disc(3, 99);
+    step(2);
+    disc(49, 98);
+    wait_hits(46 * 66 + 1000);
+    check_periodic_stamps("command at a busy channel", '{executed}, 45);
+
+    // generator at 200 cycles in group 3, one command between two pulses and one on a pulse
+    cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 1);
+    cfg_write(0, group_addr(3, GROUP_TRIG_EN), 3);
+    cfg_write(0, PERIOD_ADDR, 200);
+    cfg_write(0, PERIOD_ADDR + 1, 0);
+    cfg_write(0, PERIOD_ADDR + 2, 0);
+    cfg_write(0, PERIOD_ADDR + 3, 0);
+    cfg_write(0, TRIG_CTRL_ADDR, 1);
+    cfg_sync(0);
+    loaded = periodic_log.size();
+    wait_pulses(loaded + 2);
+    next_pulse = periodic_next;
+    if (next_pulse - 100 <= cycle + 4)
+      report("error", "BENCH", "generator pulse too close to place the commands");
+    between = command_write(0, 1, -1, 1'b1, next_pulse + 100 - 70 + absolute - cycle);
+    tag = command_write(0, 1, -1, 1'b1, next_pulse + 200 - 70 + absolute - cycle);
+    wait_started(0, between, start);
+    if (start + 70 != next_pulse + 100)
+      report("error", "BENCH", $sformatf("command between pulses started in cycle %0d, planned %0d", start, next_pulse + 30));
+    wait_started(0, tag, start);
+    if (start + 70 != next_pulse + 200)
+      report("error", "BENCH", $sformatf("command on a pulse started in cycle %0d, planned %0d", start, next_pulse + 130));
+    wait_pulses(periodic_log.size() + 2);
+    cfg_write(0, TRIG_CTRL_ADDR, 0);
+    cfg_sync(0);
+    wait_hits(150 * 66);
+    check_spacing(loaded, 200, "generator with command triggers");
+    stamps = '{next_pulse + 100};
+    for (int i = loaded; i < periodic_log.size(); i++)
+      stamps.push_back(periodic_log[i]);
+    check_periodic_stamps("generator with command triggers", stamps, 16);
+
+    cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 0);
+    cfg_write(0, group_addr(0, channel_reg(5, 1)), 'h0f);
+    cfg_write(0, group_addr(2, channel_reg(8, 1)), 'h0f);
+    cfg_sync(0);
     expect_quiet("triggers");
   endtask
 
@@ -1734,6 +2007,9 @@ module lemhi_roc_tb;
 
   task automatic test_resets();
     int phase[4];
+    int tag;
+    int start;
+    int none[$];
     int seen_tx[4][66] = '{default: '{default: 0}};
     int covered_tx;
     int addresses[$];
@@ -1804,6 +2080,28 @@ module lemhi_roc_tb;
       for (int c = 0; c < channel_count; c += 7)
         disc(c, c);
       step(30);
+    end
+
+    // the first two frames allowed after reset are a group enable and a TRIG_CMD, back to back, then a reset
+    // in each cycle from the command's execution to the channels. A group write executed only one cycle ahead
+    // of the command does not reach the channels in time, so the enable goes first on the same port.
+    for (int phase = 0; phase < 4; phase++) begin
+      apply_reset(8);
+      wait_until(4);
+      cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 2);
+      tag = command_write(0, 1);
+      wait_started(0, tag, start);
+      if (send_started[0].size() < 2 || send_started[0][send_started[0].size() - 2].start != start - 66)
+        report("error", "BENCH", "group enable and command did not follow back to back after reset");
+      if (phase == 0) begin
+        wait_hits(64 * 66 + 1500);
+        check_periodic_stamps("command first after reset", '{start + 65 + 5}, 64);
+      end else begin
+        wait_until(start + 65 + 5 + phase - 2);
+        apply_reset(8);
+        step(40);
+        check_periodic_stamps("reset with a command on its way", none, 0);
+      end
     end
 
     // the last run completes
