@@ -659,24 +659,39 @@ already in a frame register is sent on that port.
 Configuration
 =============
 
-Commands are executed one at a time in the order in which they are taken,
-round robin among the receivers that hold a command at the head of their
-queue. Every command sees the effect of every command taken before it. A write
+Commands are executed one at a time in the order in which they are taken.
+Every command sees the effect of every command taken before it. A write
 has no reply. A read is answered with one reply packet, which is held in a
 one-entry reply register of its port until the transmitter takes it. A read
 for a port whose reply register is still full waits in its receive queue. A
 command is executed within 32 cycles after its stop bit when no other command
 or packet is ahead of it and its reply register is free.
 
-From release 2.1 on, the execution cycle of such a command, with nothing ahead
-of it, is fixed. The command is executed in cycle t+5 when its stop bit is in
-cycle t on the upstream port, and in cycle t+4 when it comes in on a
-downstream port. An upstream command first passes the forwarding head of the
-upstream queue, which takes one cycle more. With other commands or packets
-ahead, the execution cycle is not fixed, and a command waits for them as
-described above. A write to a global register executed in cycle e takes effect
-at the end of cycle e, and a write to a group register at the end of cycle
-e+2, so either is in effect for every later command.
+A command whose stop bit is in cycle t competes for the command unit from
+cycle t+2 when it comes in on a downstream port, and from cycle t+3 when it
+comes in on the upstream port, because an upstream command first passes the
+forwarding head of the upstream queue. In each cycle in which the unit's input
+register is empty, one competing command is taken, round robin among the ports
+whose commands compete in that cycle, and a command taken in cycle g is
+executed in cycle g+2. The round robin orders only commands that compete in the
+same cycle. A command that competes alone in a cycle with the register empty is
+taken at once, whatever port was served last. Of two commands whose stop bits
+fall in one cycle, one on the upstream port and one on a downstream port, with
+the unit idle, the downstream command is therefore executed in t+4 and the
+upstream command in t+6.
+
+The unit takes a new command only after the last one has left its execution
+cycle, and a read holds it until its reply has been built and taken, so two
+executed commands are at least two cycles apart. With nothing ahead, the
+execution cycle is fixed from release 2.1 on: t+5 for a command on the
+upstream port and t+4 for one on a downstream port. With other commands or
+packets ahead, a command waits for them as described above.
+
+A write to a global register executed in cycle e takes effect at the end of
+cycle e, and a write to a group register at the end of cycle e+2. Either is in
+effect for every later command. A TRIG_CMD executed two cycles after a group
+write, the earliest it can be, reaches the channels in cycle e+4, after the
+write has taken effect.
 
 Register map
 ------------
@@ -927,7 +942,7 @@ Conflicts and ordering
    * - Configuration write and read of one register in one cycle
      - Cannot happen, commands are executed one at a time
    * - Commands from two ports at once
-     - Round robin among the ports. Commands from one port keep their order
+     - Commands that compete in one cycle are taken round robin among their ports. An upstream command competes one cycle later than a downstream command whose stop bit is in the same cycle, so the downstream command is executed first. Commands from one port keep their order
    * - Counter increment and a write of its low byte in one cycle
      - The counter is cleared and the increment is lost
    * - Counter increment and a read of its low byte in one cycle

@@ -33,20 +33,3 @@ lemhi_roc,setup_slack_ns,0.168097
 lemhi_roc,synth_cells,12472
 lemhi_roc,timed_endpoints,22676
 lemhi_roc,wire_length_um,1.47603e+06
-lemhi_roc_eco2,bench_fifo_hits_per_cycle,1
-lemhi_roc_eco2,bench_group_hits_per_cycle,1
-lemhi_roc_eco2,bench_port_rx_cycles_per_packet,66
-lemhi_roc_eco2,bench_port_tx_cycles_per_packet,66
-lemhi_roc_eco2,cell_area_um2,217377
-lemhi_roc_eco2,core_area_um2,4.97347e+06
-lemhi_roc_eco2,die_area_um2,5.13785e+06
-lemhi_roc_eco2,excepted_endpoints,260
-lemhi_roc_eco2,exceptions,8
-lemhi_roc_eco2,hold_slack_ns,0.050762
-lemhi_roc_eco2,max_delays_ns,5
-lemhi_roc_eco2,period_ns,12.5
-lemhi_roc_eco2,power_mw,113.834
-lemhi_roc_eco2,setup_slack_ns,0.168031
-lemhi_roc_eco2,synth_cells,12367
-lemhi_roc_eco2,timed_endpoints,22676
-lemhi_roc_eco2,wire_length_um,1.4788e+06

@@ -149,6 +149,16 @@ def clock_slew_limit(sdcs):
     return min(limits) if limits else None
 
 
+def session_skews(sessions, corner):
+    found = []
+    for path in sorted(Path(sessions).glob(f"*/{corner}/clocks.tsv")):
+        for line in path.read_text().splitlines():
+            fields = line.split("\t")
+            if fields[:2] == ["check", "partition_skew"]:
+                found.append((path.parent.parent.name, float(fields[2])))
+    return found
+
+
 def session_slews(sessions):
     found = []
     for path in sorted(Path(sessions).glob("*/*/clocks.tsv")):
@@ -425,6 +435,20 @@ def run_checks(options):
             return share < options.hold_pct, f"{share:.2f}% of {found['cell_area']:.0f} um2 in {int(found['hold_count'])} cells named hold* (under {options.hold_pct}%)"
         return measure
 
+    # aims of the partition's clock tree, tighter than the limits above
+    def hold_aim():
+        found = level(options.partition_db)
+        share = 100 * found["hold_area"] / found["cell_area"]
+        return share <= options.hold_aim_pct, f"{share:.2f}% of the cell area (aim at most {options.hold_aim_pct}%)"
+
+    def skew_aim():
+        skews = session_skews(options.sessions, options.aim_corner)
+        if len(skews) < 2:
+            raise RuntimeError(f"{len(skews)} of 2 flat sessions at {options.aim_corner} in {options.sessions} report the skew")
+        passed = all(skew <= options.skew_aim_ns for mode, skew in skews)
+        return passed, ", ".join(f"{mode} {skew:.3f} ns" for mode, skew in skews) + \
+            f" at {options.aim_corner} (aim at most {options.skew_aim_ns} ns)"
+
     def ir_drop():
         partition = ir_figure(Path(options.signoff_dir) / options.partition)
         top = ir_figure(Path(options.signoff_dir) / options.top)
@@ -437,6 +461,8 @@ def run_checks(options):
     check("block_aspect", block_aspect)
     check(f"hold_share_{options.partition}", hold_share(options.partition_db))
     check(f"hold_share_{options.top}", hold_share(options.top_db))
+    check(f"hold_aim_{options.partition}", hold_aim)
+    check("partition_skew_aim", skew_aim)
     check("ir_drop_sum", ir_drop)
     check("partition_port_budgets", lambda: port_budget_check(options.plan, options.partition_config,
                                                               options.partition_sdc, options.partition_rtl))
@@ -502,6 +528,12 @@ def selftest(options):
     outcomes.append(expect_failure("an aspect target of 3 to 1", results, "block_aspect"))
     results = variant(hold_pct=0.0)
     outcomes.append(expect_failure("a hold limit of 0%", results, f"hold_share_{options.top}"))
+    results = variant(hold_aim_pct=0.0)
+    outcomes.append(expect_failure("a hold aim of 0%", results, f"hold_aim_{options.partition}"))
+    results = variant(skew_aim_ns=0.0)
+    outcomes.append(expect_failure("a skew aim of 0 ns", results, "partition_skew_aim"))
+    results = variant(sessions=str(work / "no_sessions"))
+    outcomes.append(expect_failure("missing flat sessions", results, "partition_skew_aim"))
     results = variant(clock_slew_ns=0.001)
     outcomes.append(expect_failure("a clock-tree slew limit of 1 ps", results, "clock_tree_slew"))
 
@@ -587,6 +619,9 @@ def main():
     parser.add_argument("--block-aspect-tolerance", type=float, default=0.2)
     parser.add_argument("--hold-pct", type=float, default=8.0)
     parser.add_argument("--ir-pct", type=float, default=3.0)
+    parser.add_argument("--hold-aim-pct", type=float, default=1.0, help="aim for the partition's hold buffers")
+    parser.add_argument("--skew-aim-ns", type=float, default=0.30, help="aim for the skew inside a partition")
+    parser.add_argument("--aim-corner", default="ss_100C_1v60")
     parser.add_argument("--clock-slew-ns", type=float, help="hold the clock tree to this slew even where no SDC does")
     parser.add_argument("--selftest", help="folder for the bad inputs; passes only when every check fails on one")
     parser.add_argument("--flat-selftest", help="flat session run on tightened limits, for the selftest")

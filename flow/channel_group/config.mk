@@ -22,6 +22,9 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_channel_group.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_channel_group.tcl
+# slew repair widens a level rather than adding one, so that the free
+# register tree keeps the depth of the gated trees
+export CLOCK_SLEW_LEVELS = widen
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/global_route_channel_group.tcl

@@ -8,6 +8,10 @@ proc clock_slew_margin {} {
   expr {[info exists ::env(LEMHI_SLEW_MARGIN)] ? $::env(LEMHI_SLEW_MARGIN) : 0.05}
 }
 
+proc widen_levels {} {
+  expr {[info exists ::env(CLOCK_SLEW_LEVELS)] && $::env(CLOCK_SLEW_LEVELS) eq "widen"}
+}
+
 proc is_clock_cell {master} {
   regexp {clkbuf|clkinv|clkdlybuf|dlclkp|sdlclkp|__buf_|__inv_|__diode} $master
 }
@@ -70,17 +74,13 @@ proc load_centroid {iterms} {
     [ord::dbu_to_microns [expr {round($sum_y / [llength $iterms])}]]
 }
 
-# A net over its aim first gets a larger driver. A net whose driver is at
-# its largest already, or is a gate or the port, has its loads split in two
-# halves along their longer spread, each behind a clkbuf_16 at its centroid.
-# The tree builder's buffers of one level (clkbuf_LEVEL_INDEX_ROOT) are split
-# together, so that every branch of that level gains the same stage.
-proc split_clock_net {net count} {
+# Loads of a net in two halves along their longer spread
+proc split_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
     if {[$iterm isInputSignal]} { lappend loads $iterm }
   }
-  if {[llength $loads] < 2} { return 0 }
+  if {[llength $loads] < 2} { return {} }
   set xs [lmap iterm $loads { [load_box $iterm] xMin }]
   set ys [lmap iterm $loads { [load_box $iterm] yMin }]
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? "xMin" : "yMin"}]
@@ -88,8 +88,24 @@ proc split_clock_net {net count} {
     expr {[[load_box $a] $axis] - [[load_box $b] $axis]}
   }} $axis] $loads]
   set half [expr {[llength $loads] / 2}]
+  list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]
+}
+
+proc place_at {inst location} {
+  lassign $location x y
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+}
+
+# A net over its aim first gets a larger driver. A net whose driver is at
+# its largest already, or is a gate or the port, has its loads split in two
+# halves, each behind a clkbuf_16 at its centroid, which adds a stage. The
+# tree builder's buffers of one level (clkbuf_LEVEL_INDEX_ROOT) are repaired
+# together, so that every branch of that level gains the same stage.
+proc split_clock_net {net count} {
+  set halves [split_loads $net]
   set added 0
-  foreach group [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]] {
+  foreach group $halves {
     set pins [lmap iterm $group { get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }]
     set name clock_slew_[expr {$count + [incr added]}]
     insert_buffer -net [get_nets [$net getName]] -load_pins $pins -buffer_cell sky130_fd_sc_hd__clkbuf_16 \
@@ -98,9 +114,34 @@ proc split_clock_net {net count} {
   return $added
 }
 
+# With CLOCK_SLEW_LEVELS = widen, a level is widened instead: a copy of each
+# driver, fed from the same net, takes half of its loads, and each of the two
+# stands at its half's centroid. The tree keeps its depth, so that trees of
+# equal depth stay balanced, and each net above gains loads.
+proc widen_clock_net {net driver name} {
+  set halves [split_loads $net]
+  if {![llength $halves]} { return 0 }
+  set block [ord::get_db_block]
+  set input [[$driver findITerm A] getNet]
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set copy_net [odb::dbNet_create $block ${name}_net]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm X] connect $copy_net
+  foreach iterm [lindex $halves 1] {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  place_at $driver [load_centroid [lindex $halves 0]]
+  place_at $copy [load_centroid [lindex $halves 1]]
+  return 1
+}
+
 proc repair_clock_slew {{rounds 8}} {
   set sizes {1 2 4 8 16}
   set count 0
+  set ::clock_slew_copies 100
+  set block [ord::get_db_block]
   for {set round 0} {$round < $rounds} {incr round} {
     update_clock_slews
     set nets {}
@@ -122,31 +163,40 @@ proc repair_clock_slew {{rounds 8}} {
         incr changed
         continue
       }
-      set level [list $net]
+      # a tree builder's level is repaired together
+      set level [list [list $net $driver]]
       set pattern {^clkbuf_(\d+)_\d+_(.+)$}
-      if {$driver ne "" && [regexp $pattern [$driver getName] -> depth root]} {
+      set tree [expr {$driver ne "" && [regexp $pattern [$driver getName] -> depth root]}]
+      if {$tree} {
         set level {}
         foreach other $nets {
           lassign $other other_net other_driver
           if {$other_driver ne "" && [regexp $pattern [$other_driver getName] -> other_depth other_root]
               && $other_depth == $depth && $other_root eq $root} {
-            lappend level $other_net
+            lappend level $other
           }
         }
       }
-      set split 0
+      set widen [expr {$tree && [widen_levels]}]
+      set repaired 0
       foreach member $level {
-        set added [split_clock_net $member $count]
+        lassign $member member_net member_driver
+        if {$widen} {
+          while {[$block findInst [set name clkbuf_${depth}_[incr ::clock_slew_copies]_$root]] ne "NULL"} {}
+          set added [widen_clock_net $member_net $member_driver $name]
+        } else {
+          set added [split_clock_net $member_net $count]
+        }
         incr count $added
-        if {$added} { incr split }
-        dict set done [$member getName] 1
+        if {$added} { incr repaired }
+        dict set done [$member_net getName] 1
       }
-      if {!$split} {
+      if {!$repaired} {
         puts [format "clock slew: %s %.3f ns (aim %.2f) on a single load, left" $pin $slew $aim]
         continue
       }
-      puts [format "clock slew: %s %.3f ns (aim %.2f), %d nets of its level split behind two buffers each" \
-        $pin $slew $aim $split]
+      puts [format "clock slew: %s %.3f ns (aim %.2f), %d nets of its level %s" $pin $slew $aim $repaired \
+        [expr {$widen ? "widened with a copy of their driver" : "split behind two buffers each"}]]
       incr changed
     }
     if {!$changed} break
