@@ -214,7 +214,7 @@ The plan for release 2.1, the command trigger made in metal only on release
      - The routed top is not the database that release 2.0 was signed off on. Its post-route ECO step buffered an SRAM address input over the antenna rule and refilled the rows, so an ECO started from the routed top would bring that violation back, and a frozen start there would count the buffer and refill as changes
      - serious
      - The ECO and its frozen start both use release 2.0's signed-off top (the ``eco`` variant), and the ECO's make rule depends on that database
-     - * signoff run of ``lemhi_roc_eco2``, checks frozen, goals (cells added, removed, resized and moved 0) and antenna
+     - * signoff run of ``lemhi_roc_eco2`` (release 2.1), checks frozen, goals (cells added, removed, resized and moved 0) and antenna
    * - DR-24
      - A command bit inside TRIG_CTRL writes the generator's run bit and the external enable with every command trigger, so a broadcast cannot leave chips with different settings unchanged, and a write of the command bit alone stops a running generator
      - serious
@@ -225,10 +225,10 @@ The plan for release 2.1, the command trigger made in metal only on release
      - moderate
      - The multiple-of-N rule is stated for generator pulses only. The model and bench treat a command hit as a request of its own and check the generator's phase exactly
      - * ``+test=triggers`` (command trigger between generator pulses and on a pulse)
-       * ``model/test_model.py`` of the patched sources (``make eco2-model``)
+       * ``model/test_model.py``
    * - DR-26
      - The project repairs antennas with diodes or a buffer, which frozen base layers forbid, and a long met1 or met2 run into a small spare input breaks the ratio. The router also rips up neighbouring nets, so a rerouted-net goal taken from the change's own nets is exceeded
      - serious
      - No cell is added. Each group of spare gates comes from the cluster nearest the registers that it reads, so that no register's net runs far into a small spare input, and the ECO checks the antenna rule on every net that it touched and fails on a violation. The rerouted-net goal comes from a trial run of the ECO
      - * the ECO's own antenna check (``antennas.txt`` of the ECO's results)
-       * signoff run of ``lemhi_roc_eco2``, checks antenna, frozen and goals (nets rerouted)
+       * signoff run of ``lemhi_roc_eco2`` (release 2.1), checks antenna, frozen and goals (nets rerouted)

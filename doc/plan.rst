@@ -908,32 +908,26 @@ wrapping RELAY_DROP. The top's sign-off plants a saturating HIT_WRITES as a
 fault and requires the unit bench to fail on it. Both runs and both
 self-tests are part of ``make signoff``.
 
-Command trigger by metal-only ECO
-=================================
+Command trigger
+===============
 
-Release 2.1 adds TRIG_CMD (interface specification, "Command trigger") as a
-metal-only change of release 2.0's signed-off top, the database after its
-post-route ECO step. The patched RTL adds one term to the D input of the
-register that drives the partitions' periodic trigger line, so no register is
-added and the pulse reaches the channels through the same two stages as a
-generator pulse. The term is a 14-input AND of the command register, the
-command type and the one-hot execute state.
+TRIG_CMD (interface specification, "Command trigger") adds one term to the D
+input of the register that drives the partitions' periodic trigger line, so no
+register is added and the pulse reaches the channels through the same two
+stages as a generator pulse. The term is an AND of the command register, the
+command type and the one-hot execute state. Release 2.1 made it as a
+metal-only change of release 2.0's signed-off top from 16 spare gates;
+``runs/eco2.rst`` records that ECO. From release 3.0 on it is in the sources
+and is synthesized and placed with the rest of the top.
 
-``flow/scripts/metal_eco.tcl`` builds it from the 16 spare gates that
-``eco/trig_cmd_spares.tcl`` lists and places no cell. A register's net that
-runs a few hundred microns into a small spare input breaks the antenna rule,
-and the ECO may add no diode, so the gates are grouped by the registers they
-read and each group takes the cluster nearest those registers: three clusters
-within 58 to 181 um of their registers. The ECO checks the antenna rule on
-every net that it touched and fails on a violation or on any cell that was
-added, removed, moved or resized. Its sign-off (``lemhi_roc_eco2``) proves
-the netlist against the patched sources and holds ports, pins, outline, clock
-tree and base layers frozen against release 2.0.
-
-The ECO's endpoints keep their margins, since the new term is four gates
-behind registers with over 7 ns of setup slack at ss, and the old D net gains
-one inverter and one o21ai. ``runs/eco2.rst`` records the trials, the spares
-used and the timing of the touched endpoints before and after.
+The order of commands from several ports follows from where each port's
+commands enter the command unit (interface specification, "Configuration").
+A downstream command competes from cycle t+2 after its stop bit and an
+upstream one from t+3, and round robin decides only among commands that
+compete in one cycle. A group or channel write is therefore in effect for any
+TRIG_CMD executed after it, but of a write and a TRIG_CMD whose stop bits fall
+in one cycle on the upstream port and a downstream port, the downstream one is
+executed first, whatever it is.
 
 Hold closure
 ============

@@ -291,9 +291,13 @@ module lemhi_roc_tb;
     end
     periodic_clear();
     commands_sent.delete();
+    commands_ordered.delete();
+    unit_free = -1000000;
+    unit_free_latest = -1000000;
     command_executions.delete();
     command_floating = 1'b0;
     periodic_stamps.delete();
+    periodic_sources.delete();
     refused_idle = 0;
     for (int c = 0; c < channel_count; c++)
       conversion_count[c] = 0;
@@ -323,8 +327,12 @@ module lemhi_roc_tb;
                         expected[channel][0].lost_unsure ? int'(packet[58]) : expected[channel][0].lost);
     if (packet !== wanted)
       report("error", "HITS", $sformatf("got %s, expected %s", describe(packet), describe(wanted)));
-    if (packet[57:56] == 1)
+    if (packet[57:56] == 1) begin
       periodic_stamps[int'(packet[47:16])]++;
+      if (!periodic_sources.exists(int'(packet[47:16])))
+        periodic_sources[int'(packet[47:16])] = '0;
+      periodic_sources[int'(packet[47:16])][channel] = 1'b1;
+    end
     void'(expected[channel].pop_front());
     hits_matched++;
   endfunction
@@ -396,22 +404,32 @@ module lemhi_roc_tb;
         add_request(c, pulse + 2, 1, optional);
   endfunction
 
-  // command triggers. An unobstructed TRIG_CMD is executed a fixed number of cycles after its stop bit. One
-  // with traffic ahead is only bounded, and the first channel that converts fixes its cycle for all.
+  // command order. A command for this chip competes for the command unit from two cycles after its stop bit on a
+  // downstream port and three on the upstream port, and is executed two cycles after it wins, at least two cycles
+  // after the command before it. Reads and other packets ahead are not followed, so a command behind them (fixed
+  // clear) or in a round robin only gets a window. The first channel that converts on such a command trigger
+  // fixes its cycle for all, and such a write is mirrored from the start of its window.
   typedef struct {
     int port;
     int tag;
-    int delay;
+    int address;
+    int data;
     bit fixed;
+    int earliest;
+    int latest;
   } command_t;
 
   command_t commands_sent[$];
+  command_t commands_ordered[$];
   int command_tag = 1000000;
+  int unit_free = -1000000;
+  int unit_free_latest = -1000000;
   int command_executions[$];
   bit command_floating = 1'b0;
   int command_earliest = 0;
   int command_latest = 0;
   int periodic_stamps[int];
+  bit [63:0] periodic_sources[int];
 
   function automatic void command_requests(int executed);
     command_executions.push_back(executed);
@@ -427,21 +445,78 @@ module lemhi_roc_tb;
     return -1000000;
   endfunction
 
-  function automatic void follow_commands(bit started[64]);
-    for (int i = commands_sent.size() - 1; i >= 0; i--) begin
-      int stop;
-      stop = frame_start(commands_sent[i].port, commands_sent[i].tag) + 65;
-      if (stop < 0)
-        continue;
-      if (commands_sent[i].fixed) begin
-        command_requests(stop + commands_sent[i].delay);
-      end else begin
-        command_floating = 1'b1;
-        command_earliest = stop + commands_sent[i].delay;
-        command_latest = stop + 32;
+  function automatic int competes_from(command_t command);
+    int start;
+    start = frame_start(command.port, command.tag);
+    if (start < -1000)
+      return 1 << 30;
+    return start + 65 + (command.port == upstream ? 3 : 2);
+  endfunction
+
+  function automatic int first_competition();
+    int first;
+    first = 1 << 30;
+    foreach (commands_sent[i])
+      if (competes_from(commands_sent[i]) < first)
+        first = competes_from(commands_sent[i]);
+    return first;
+  endfunction
+
+  function automatic void order_commands();
+    command_t waiting[$];
+    command_t competing[$];
+    int first;
+    int stop;
+    int base;
+    int base_latest;
+    int next_latest;
+
+    for (first = first_competition(); first <= cycle; first = first_competition()) begin
+      waiting.delete();
+      competing.delete();
+      foreach (commands_sent[i])
+        if (competes_from(commands_sent[i]) == first)
+          competing.push_back(commands_sent[i]);
+        else
+          waiting.push_back(commands_sent[i]);
+      commands_sent = waiting;
+
+      base = first + 2 > unit_free ? first + 2 : unit_free;
+      base_latest = first + 2 > unit_free_latest ? first + 2 : unit_free_latest;
+      next_latest = base_latest + 2 * competing.size();
+      foreach (competing[i]) begin
+        stop = frame_start(competing[i].port, competing[i].tag) + 65;
+        competing[i].earliest = base;
+        competing[i].latest = base_latest + 2 * (competing.size() - 1);
+        if (!competing[i].fixed && competing[i].latest < stop + 32)
+          competing[i].latest = stop + 32;
+        if (competing[i].latest + 2 > next_latest)
+          next_latest = competing[i].latest + 2;
+        commands_ordered.push_back(competing[i]);
       end
-      commands_sent.delete(i);
+      unit_free = base + 2 * competing.size();
+      unit_free_latest = next_latest;
     end
+  endfunction
+
+  function automatic void execute_commands(bit started[64]);
+    command_t command;
+
+    while (commands_ordered.size() > 0 && commands_ordered[0].earliest <= cycle) begin
+      command = commands_ordered.pop_front();
+      if (command.address != TRIG_CMD_ADDR) begin
+        mirror_write(command.port, command.address, command.data);
+      end else if (command.data[0] && command.earliest == command.latest) begin
+        command_requests(command.earliest);
+      end else if (command.data[0]) begin
+        if (command_floating)
+          report("error", "BENCH", "two command triggers with open execution cycles at once");
+        command_floating = 1'b1;
+        command_earliest = command.earliest;
+        command_latest = command.latest;
+      end
+    end
+
     if (!command_floating)
       return;
     for (int c = 0; c < channel_count; c++)
@@ -454,8 +529,13 @@ module lemhi_roc_tb;
       end
     if (command_floating && cycle - 3 > command_latest) begin
       command_floating = 1'b0;
-      report("error", "COMMAND", $sformatf("no command trigger by cycle %0d, 32 cycles after its stop bit", command_latest));
+      if (periodic_channels() > 0)
+        report("error", "COMMAND", $sformatf("no command trigger by cycle %0d", command_latest));
     end
+  endfunction
+
+  function automatic bit commands_pending();
+    return commands_sent.size() > 0 || commands_ordered.size() > 0 || command_floating;
   endfunction
 
   function automatic int periodic_channels();
@@ -494,8 +574,8 @@ module lemhi_roc_tb;
         log_pulse(periodic_next);
       periodic_next += periodic_interval;
     end
-    if (commands_sent.size() > 0 || command_floating)
-      follow_commands(started);
+    order_commands();
+    execute_commands(started);
     if (periodic_waiting)
       for (int c = 0; c < channel_count; c++)
         if (periodic_waiting && type_enabled(c, 1) && unexplained(c, started)) begin
@@ -723,25 +803,33 @@ module lemhi_roc_tb;
   endtask
 
   task automatic cfg_write(int port, int address, int data, int chip = -1);
-    if (address == TRIG_CMD_ADDR) begin
-      void'(command_write(port, data, chip));
-      return;
-    end
-    send(port, config_packet(TYPE_WRITE, chip < 0 ? own_id : chip, address, data));
-    if (chip < 0 || chip == own_id || (chip == 255 && port == upstream))
-      mirror_write(port, address, data);
+    void'(config_write(port, address, data, chip));
   endtask
 
-  // a TRIG_CMD write, tagged so that its stop bit can be found. at holds the frame back to an absolute cycle.
-  function automatic int command_write(int port, int data, int chip = -1, bit fixed = 1'b1, int at = -1000000);
+  // a configuration write, tagged so that its stop bit can be found. at holds the frame back to an absolute cycle.
+  function automatic int config_write(int port, int address, int data, int chip = -1, bit fixed = 1'b1,
+                                      int at = -1000000);
     int tag;
     tag = command_tag++;
-    send_queue[port].push_back(packet_frame(config_packet(TYPE_WRITE, chip < 0 ? own_id : chip, TRIG_CMD_ADDR, data), 0,
-                                            at, tag));
-    if (data[0] && (chip < 0 || chip == own_id || (chip == 255 && port == upstream)))
-      commands_sent.push_back('{port, tag, port == upstream ? 5 : 4, fixed});
+    send_queue[port].push_back(packet_frame(config_packet(TYPE_WRITE, chip < 0 ? own_id : chip, address, data), 0, at,
+                                            tag));
+    if (chip < 0 || chip == own_id || (chip == 255 && port == upstream))
+      commands_sent.push_back('{port, tag, address, data, fixed, 0, 0});
     return tag;
   endfunction
+
+  function automatic int command_write(int port, int data, int chip = -1, bit fixed = 1'b1, int at = -1000000);
+    return config_write(port, TRIG_CMD_ADDR, data, chip, fixed, at);
+  endfunction
+
+  task automatic wait_executed(int limit = 100);
+    int deadline;
+    deadline = cycle + limit;
+    while (commands_pending() && cycle < deadline)
+      step();
+    if (commands_pending())
+      report("error", "BENCH", $sformatf("commands still pending after %0d cycles", limit));
+  endtask
 
   task automatic wait_started(int port, int tag, output int start);
     int deadline;
@@ -768,6 +856,67 @@ module lemhi_roc_tb;
         report("error", "COMMAND", $sformatf("%s: %0d periodic hits with timestamp %0d", where, periodic_stamps[stamp],
                                              stamp));
     periodic_stamps.delete();
+    periodic_sources.delete();
+  endtask
+
+  // every type 1 hit since the last call carries one of the given timestamps, and came from exactly the channels
+  // given for it
+  task automatic check_command_hits(string where, int stamps[$], bit [63:0] channels[$]);
+    bit [63:0] seen;
+    int count;
+    foreach (stamps[i]) begin
+      seen = periodic_sources.exists(stamps[i]) ? periodic_sources[stamps[i]] : '0;
+      count = periodic_stamps.exists(stamps[i]) ? periodic_stamps[stamps[i]] : 0;
+      if (seen != channels[i] || count != $countones(channels[i]))
+        report("error", "COMMAND", $sformatf("%s: %0d hits with timestamp %0d from channels %016h, expected %016h",
+                                             where, count, stamps[i], seen, channels[i]));
+    end
+    foreach (periodic_stamps[stamp])
+      if (!(stamp inside {stamps}))
+        report("error", "COMMAND", $sformatf("%s: %0d periodic hits with timestamp %0d from channels %016h", where,
+                                             periodic_stamps[stamp], stamp, periodic_sources[stamp]));
+    periodic_stamps.delete();
+    periodic_sources.delete();
+  endtask
+
+  // a write, then a TRIG_CMD executed spacing cycles after it. With both stop bits in cycle t, a downstream write
+  // is executed in t+4 and an upstream command waits until t+6. For 3 an upstream write (t+5) is followed by a
+  // downstream command whose stop bit is in t+4 (t+8), and for 4 a downstream write by an upstream command
+  // whose stop bit is in t+3 (t+8).
+  task automatic write_then_command(int address, int data, int spacing, output int executed);
+    int write_port;
+    int command_port;
+    int offset;
+    int at;
+    int write_tag;
+    int tag;
+    int write_start;
+    int start;
+    int write_executed;
+
+    write_port = spacing == 3 ? 0 : 2;
+    command_port = spacing == 3 ? 2 : 0;
+    offset = spacing == 2 ? 0 : (spacing == 3 ? 4 : 3);
+    wait_sent(write_port);
+    wait_sent(command_port);
+    wait_executed();
+    while (relay_rx_hold[write_port] !== 1'b0 || relay_rx_hold[command_port] !== 1'b0)
+      step();
+    at = absolute + 4;
+    write_tag = config_write(write_port, address, data, -1, 1'b1, at);
+    tag = command_write(command_port, 1, -1, 1'b1, at + offset);
+    wait_started(write_port, write_tag, write_start);
+    wait_started(command_port, tag, start);
+    if (start - write_start != offset)
+      report("error", "BENCH", $sformatf("TRIG_CMD started %0d cycles after the write, planned %0d", start - write_start,
+                                         offset));
+    write_executed = write_start + 65 + (write_port == 0 ? 5 : 4);
+    executed = start + 65 + (command_port == 0 ? 5 : 4);
+    if (executed < write_executed + 2)
+      executed = write_executed + 2;
+    if (executed - write_executed != spacing)
+      report("error", "BENCH", $sformatf("TRIG_CMD planned %0d cycles after the write, not %0d", executed - write_executed,
+                                         spacing));
   endtask
 
   task automatic wait_reply(int port, int address, output int data, input int limit = 3000);
@@ -853,7 +1002,7 @@ module lemhi_roc_tb;
     int deadline;
     deadline = cycle + limit;
     step(4);
-    while ((outstanding_hits() > 0 || !channels_quiet()) && cycle < deadline)
+    while ((outstanding_hits() > 0 || !channels_quiet() || commands_pending()) && cycle < deadline)
       step();
     if (outstanding_hits() > 0)
       for (int c = 0; c < channel_count; c++)
@@ -1570,6 +1719,7 @@ module lemhi_roc_tb;
         cfg_write(0, group_addr(g, channel_reg(c, 1)), 15 - c);
       end
     wait_sent(0, 6000);
+    wait_executed();
     addresses.delete();
     values.delete();
     for (int c = 0; c < channel_count; c++) begin
@@ -1692,6 +1842,7 @@ module lemhi_roc_tb;
     int executed;
     int stamps[$];
     int none[$];
+    int command_cycles[$] = '{0, 0, 0};
 
     cfg_write(0, ALL_GROUPS + GROUP_TRIG_EN, 7);
     cfg_write(0, TRIG_CTRL_ADDR, 2);
@@ -1812,6 +1963,23 @@ module lemhi_roc_tb;
     cfg_write(0, TRIG_CTRL_ADDR, 0);
     cfg_sync(0);
     wait_hits(40 * 66 + 1000);
+
+    // a write 2, 3 and 4 cycles ahead of a TRIG_CMD, from channel 48 alone taking periodic triggers. Group enables
+    // add channel 0, drop channel 48 and add channel 16, then channel registers add 17, drop 0 and add 1.
+    periodic_stamps.delete();
+    periodic_sources.delete();
+    write_then_command(group_addr(0, GROUP_TRIG_EN), 7, 2, command_cycles[0]);
+    write_then_command(group_addr(3, GROUP_TRIG_EN), 5, 3, command_cycles[1]);
+    write_then_command(group_addr(1, GROUP_TRIG_EN), 3, 4, command_cycles[2]);
+    wait_hits(20 * 66 + 1000);
+    check_command_hits("GROUP_TRIG_EN ahead of TRIG_CMD", command_cycles,
+                       '{64'h0001_0000_0000_0001, 64'h0000_0000_0000_0001, 64'h0000_0000_0001_0001});
+    write_then_command(group_addr(1, channel_reg(1, 1)), 'h0f, 2, command_cycles[0]);
+    write_then_command(group_addr(0, channel_reg(0, 1)), 'h0e, 3, command_cycles[1]);
+    write_then_command(group_addr(0, channel_reg(1, 1)), 'h0f, 4, command_cycles[2]);
+    wait_hits(20 * 66 + 1000);
+    check_command_hits("CHAN_CTRL ahead of TRIG_CMD", command_cycles,
+                       '{64'h0000_0000_0003_0001, 64'h0000_0000_0003_0000, 64'h0000_0000_0003_0002});
 
     // every pair of trigger types meets in every channel, and the periodic trigger alone
     for (int c = 0; c < 16; c++)
@@ -2082,9 +2250,35 @@ module lemhi_roc_tb;
       step(30);
     end
 
-    // the first two frames allowed after reset are a group enable and a TRIG_CMD, back to back, then a reset
-    // in each cycle from the command's execution to the channels. A group write executed only one cycle ahead
-    // of the command does not reach the channels in time, so the enable goes first on the same port.
+    // the first frames allowed after reset are a group enable and a TRIG_CMD on two ports, both stop bits in cycle
+    // t. The downstream one competes from t+2 and is executed in t+4, the upstream one from t+3, so it waits and is
+    // executed in t+6. A command that comes downstream therefore finds every group disabled.
+    for (int order = 0; order < 2; order++) begin
+      int enable_port;
+      int command_port;
+      int enable_tag;
+      int enable_start;
+      enable_port = order == 0 ? 0 : 2;
+      command_port = order == 0 ? 2 : 0;
+      apply_reset(8);
+      wait_until(4);
+      enable_tag = config_write(enable_port, ALL_GROUPS + GROUP_TRIG_EN, 2);
+      tag = command_write(command_port, 1);
+      wait_started(command_port, tag, start);
+      wait_started(enable_port, enable_tag, enable_start);
+      if (enable_start != start)
+        report("error", "BENCH", $sformatf("group enable started in cycle %0d, command in cycle %0d", enable_start, start));
+      wait_hits(64 * 66 + 1500);
+      if (order == 0) begin
+        check_periodic_stamps("TRIG_CMD downstream and group enable upstream after reset", none, 0);
+        expect_read(0, group_addr(3, GROUP_TRIG_EN), 2);
+      end else begin
+        check_periodic_stamps("group enable downstream and TRIG_CMD upstream after reset", '{start + 65 + 6}, 64);
+      end
+    end
+
+    // the same two frames back to back on one port, then a reset in each cycle from the command's execution to
+    // the channels
     for (int phase = 0; phase < 4; phase++) begin
       apply_reset(8);
       wait_until(4);
