@@ -321,13 +321,13 @@ if {$clocks eq "propagated" && [string match ss_* $corner]} {
     lappend trees [expr {$low - $pin}] [expr {$high - $pin}]
   }
   set aims [list \
-    "partition clock pins" [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]] "1.75 ns, within 0.1 ns" \
-      [expr {[tcl::mathfunc::min {*}$pins] >= 1.70 && [tcl::mathfunc::max {*}$pins] <= 1.80}] \
-    "partition pin to registers" [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$trees] [tcl::mathfunc::max {*}$trees]] "2.25 ns, within 0.2 ns" \
-      [expr {[tcl::mathfunc::min {*}$trees] >= 2.15 && [tcl::mathfunc::max {*}$trees] <= 2.35}] \
-    "every sink" [format "%.3f to %.3f ns" $low_all $high_all] "3.75 to 4.25 ns" [expr {$low_all >= 3.75 && $high_all <= 4.25}] \
-    "skew inside a partition" [format "%.3f ns" $partition_skew] "0.4 ns" [expr {$partition_skew <= 0.4}] \
-    "skew over the block" [format "%.3f ns" $block_skew] "0.5 ns" [expr {$block_skew <= 0.5}]]
+    "partition clock pins" [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins]] "2.2 ns, within 0.1 ns" \
+      [expr {[tcl::mathfunc::min {*}$pins] >= 2.10 && [tcl::mathfunc::max {*}$pins] <= 2.30}] \
+    "partition pin to registers" [format "%.3f to %.3f ns" [tcl::mathfunc::min {*}$trees] [tcl::mathfunc::max {*}$trees]] "2.25 to 2.55 ns" \
+      [expr {[tcl::mathfunc::min {*}$trees] >= 2.25 && [tcl::mathfunc::max {*}$trees] <= 2.55}] \
+    "every sink" [format "%.3f to %.3f ns" $low_all $high_all] "4.35 to 5.1 ns" [expr {$low_all >= 4.35 && $high_all <= 5.1}] \
+    "skew inside a partition" [format "%.3f ns" $partition_skew] "0.30 ns" [expr {$partition_skew <= 0.30}] \
+    "skew over the block" [format "%.3f ns" $block_skew] "0.8 ns" [expr {$block_skew <= 0.8}]]
   puts $report ""
   puts $report "the plan's aims at the slow corner (listed, not gated)"
   foreach {name figure aim met} $aims {

@@ -29,12 +29,13 @@ lappend roots [insert_buffer -net clk -load_pins $gate_pins -buffer_cell sky130_
 lappend roots [insert_buffer -net clk -load_pins $register_pins -buffer_cell sky130_fd_sc_hd__clkbuf_8 \
   -location [list [expr {$x + 4.6}] $y] -buffer_name clock_register_root -net_name clock_register_tap]
 
-# Once extracted, the free registers arrive 0.2 to 0.3 ns before the gated
-# ones, which the placement estimate does not show. A clkbuf_4 ahead of their
-# root makes up the difference (skew at ss 0.51 ns without it, 0.27 ns with it).
+# A buffer ahead of the free root evens out the mean arrivals of the free and
+# gated registers, which only extraction shows. In routed trials the free
+# registers arrived 0.08 ns after the gated ones with a clkbuf_4 there (skew
+# 0.279 ns at ss) and 0.02 ns after with a clkbuf_2 (0.253 ns).
 set register_root [lindex $roots end]
 set delay [insert_buffer -net clk -load_pins [get_pins [get_full_name $register_root]/A] \
-  -buffer_cell sky130_fd_sc_hd__clkbuf_4 -location [list [expr {$x + 9.2}] $y] \
+  -buffer_cell sky130_fd_sc_hd__clkbuf_2 -location [list [expr {$x + 9.2}] $y] \
   -buffer_name clock_register_delay -net_name clock_register_feed]
 global_connect
 
