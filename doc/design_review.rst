@@ -232,3 +232,37 @@ The plan for release 2.1, the command trigger made in metal only on release
      - No cell is added. Each group of spare gates comes from the cluster nearest the registers that it reads, so that no register's net runs far into a small spare input, and the ECO checks the antenna rule on every net that it touched and fails on a violation. The rerouted-net goal comes from a trial run of the ECO
      - * the ECO's own antenna check (``antennas.txt`` of the ECO's results)
        * signoff run of ``lemhi_roc_eco2`` (release 2.1), checks antenna, frozen and goals (nets rerouted)
+
+
+Release 3.0 review
+==================
+
+The plan for release 3.0, a second base with the command trigger in the sources and the partition's clock tree
+balanced again, was reviewed in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - DR-27
+     - With a GROUP_TRIG_EN write on the upstream port and a TRIG_CMD on a downstream port whose stop bits fall in one cycle t, the downstream command competes for the command unit from t+2 and is executed in t+4, and the upstream write from t+3 and in t+6, so no channel takes the trigger. The bench expected 64 hits, because its mirror of the configuration took a write when its frame was queued and it assumed round robin after reset, and the case had been moved to one port
+     - serious
+     - The specification gives the cycle from which a command competes on each kind of port, and round robin only among commands that compete in one cycle. The bench's mirror takes a write in its execution cycle from a model of the command order. No RTL change
+     - * ``+test=resets`` (the two-port case after reset in both port assignments: no trigger with the enable upstream, 64 hits at t+6 with it downstream)
+       * ``make command-trace`` (the order traced from internal signals)
+   * - DR-28
+     - A hold on TRIG_CMD after an earlier write would change no hit or flag, because the command unit takes a new command only after the last one has left its execution cycle. A write executed in cycle e is in effect at the end of e+2, before a TRIG_CMD executed in e+2 reaches the channels in e+4. The hold's planted fault would survive and the fixed execution cycle would be lost
+     - moderate
+     - No hold and no erratum. The specification states the least spacing of two executed commands and that a group or channel write is in effect for every later command
+     - * ``+test=triggers`` (a GROUP_TRIG_EN and a CHAN_CTRL write each followed by a TRIG_CMD executed 2, 3 and 4 cycles later, on two ports, with the channels and exact timestamps)
+   * - DR-29
+     - A tree built to the 0.5 ns limit on the placement estimate extracts at about 0.51 to 0.55 ns at ss, and a matching level added to the gated trees would also move the partition's insertion and the top's padded sinks
+     - serious
+     - The build aims stay 0.4 ns on inner nets and 0.3 ns at sinks after extraction at ss. The partition's slew repair widens a level of the free tree instead of adding one, the delay buffer ahead of the free root is chosen from extracted arrivals, and the top's restated aims are revised from the new partition view with the block's limits held
+     - * ``make clock-report`` (every tree pin at every corner and mode, skew and insertion of the block at ss)
+       * ``make check-targets`` (aims: skew inside a partition 0.30 ns at ss, partition hold buffers 1.0%)

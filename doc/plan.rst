@@ -418,6 +418,26 @@ split adds a level to part of a tree, and the skew that this adds is measured
 by the clock report. The last stage of each chain is sized among the
 drive strengths that keep its net within the aim.
 
+Inside a partition the clock pin feeds two roots beside it: one for the 96
+hit-buffer clock gates, below which each gate's output gets a tree of its
+own, and one for the 1,532 free registers, with a delay buffer ahead of it.
+The gated and free registers arrive together only while both trees keep the
+depth that they were built with. In release 2.0 the slew repair split the 16
+nets of the free tree's last buffer level, whose loads lay up to 0.42 ns on
+the placement estimate, and so added a stage to the free registers alone.
+Skew inside the partition rose from 0.265 to 0.440 ns at ss and hold buffers
+from 0.64 to 2.00% of its cell area. From release 3.0 on the partition's
+repair widens such a level instead (``CLOCK_SLEW_LEVELS = widen`` in its
+flow settings). Each driver of the level gets a copy of itself, fed from the
+same net, which takes half of its loads, and each of the two stands at the
+centroid of its half. The 16 drivers became 32, the nets above them went from
+4 to 8 loads at 0.35 ns on the estimate, and no level was added. The delay
+buffer was then chosen from the extracted arrivals of two routed trials: with
+a ``clkbuf_4`` the free registers arrived 0.08 ns after the gated ones (skew
+0.279 ns at ss), and with a ``clkbuf_2`` 0.02 ns after (0.253 ns). The top
+keeps the split, because its chains are balanced after the repair and bring
+each tree's registers back to their target.
+
 Each SRAM ``clk0`` has a net of its own. A split places its buffer at the
 centroid of its loads' cells, and of a macro's pin rather than the macro's
 centre, which lies hundreds of microns away. Before the padding, a ``clk0``
