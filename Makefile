@@ -229,3 +229,4 @@ include scripts/spares.mk
 # read before the files whose rules name the ECO's results
 include scripts/ci.mk
 include scripts/release.mk
+include scripts/trace.mk
