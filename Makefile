@@ -179,8 +179,12 @@ $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: build/$(TOP)/st
 		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco.tcl)
 	$(call orfs,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
 
-# layout pictures of the placed levels and the routed partition
-pictures: build/$(PARTITION)/placed.png build/$(TOP)/placed.png build/$(PARTITION)/routed.png
+# layout pictures of the placed levels and both routed levels
+pictures: build/$(PARTITION)/placed.png build/$(TOP)/placed.png build/$(PARTITION)/routed.png build/$(TOP)/routed.png
+
+build/$(TOP)/routed.png: $(TOP_ECO_RESULTS)/6_final.gds $(call content,flow/scripts/routed_picture_lemhi_roc.py)
+	$(PYTHON_EXE) flow/scripts/routed_picture_lemhi_roc.py $(TOP_ECO_RESULTS)/6_final.gds \
+		$(FLOW_HOME)/platforms/sky130hd/sky130hd.lyp $@
 
 build/$(PARTITION)/routed.png: $(ECO_RESULTS)/6_final.gds $(call content,flow/scripts/layout_picture.py)
 	$(PYTHON_EXE) flow/scripts/layout_picture.py $(ECO_RESULTS)/6_final.gds \
