@@ -136,9 +136,9 @@ endef
 eco-$(PARTITION): $(ECO_RESULTS)/6_final.odb
 eco-$(TOP): $(TOP_ECO_RESULTS)/6_final.odb
 
-# rst_n and ts[26] are routed again, since their first route closed a met3 loop whose hole breaks m3.7
-PARTITION_ECO = ECO_TOP_LAYER=met4 ECO_EDITS_TCL=flow/scripts/eco_channel_group.tcl ECO_REROUTE_NETS="rst_n ts\[26\]"
-PARTITION_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_channel_group.tcl flow/scripts/report_channel_group.tcl \
+PARTITION_ECO = ECO_TOP_LAYER=met4 ECO_EDITS_TCL=flow/scripts/eco_channel_group.tcl
+PARTITION_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/pin_holes.tcl flow/scripts/eco_channel_group.tcl \
+	flow/scripts/report_channel_group.tcl \
 	constraints/$(PARTITION)/flow.sdc
 
 build/$(PARTITION)/stamps/eco: FORCE $(call results,$(PARTITION))/6_final.odb
@@ -160,7 +160,7 @@ $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.gds &: build/$(PARTITION)/stam
 # The top's ECO mends the slew and load that routing and the antenna diodes
 # added on the long SRAM nets, and what timing it finds short.
 TOP_ECO = ECO_TOP_LAYER=met5 ECO_EDITS_TCL=flow/scripts/eco_lemhi_roc.tcl
-TOP_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/eco_lemhi_roc.tcl flow/scripts/extract_level.tcl constraints/$(TOP)/flow.sdc
+TOP_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/pin_holes.tcl flow/scripts/eco_lemhi_roc.tcl flow/scripts/extract_level.tcl constraints/$(TOP)/flow.sdc
 
 build/$(TOP)/stamps/eco: FORCE $(call results,$(TOP))/6_final.odb $(MACRO_DIR)/$(PARTITION)_slow.lib \
 		$(MACRO_DIR)/$(PARTITION)_fast.lib $(SRAM_LIBS)

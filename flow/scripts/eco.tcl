@@ -127,6 +127,9 @@ for {set round 0} {$round < 6 && [check_antennas]} {incr round} {
   route_eco $reroute_cells
 }
 
+source [file join [file dirname [info script]] pin_holes.tcl]
+fill_pin_holes
+
 # fill and supplies; the padding served only the legalizer
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
