@@ -30,6 +30,7 @@ export PLACE_DENSITY = 0.55
 # address and data nets after repair had met 1.5 ns on the estimate.
 export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/synchronizers.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/global_place_lemhi_roc.tcl
 # sourced after the capture registers are placed, to stitch the top's chains
 export LEMHI_SCAN_TCL = $(PROJECT_DIR)/flow/scan/scan_stitch.tcl

@@ -42,6 +42,15 @@ proc remove_if_unused {inst} {
   odb::dbInst_destroy $inst
 }
 
+# A synchronizer's first-stage net is held against repair, and the stitch
+# joins the second stage's SCD to it all the same.
+proc connect_held {iterm net} {
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  $iterm connect $net
+  $net setDoNotTouch $held
+}
+
 # scan flops and their shift-enable
 set flops [lsearch -all -inline -not [lmap inst [$block getInsts] {
   expr {[[$inst getMaster] findMTerm SCD] ne "NULL" ? $inst : ""}
@@ -220,7 +229,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach inst [lindex $order $chain] {
     set scd [$inst findITerm SCD]
     $scd disconnect
-    $scd connect $previous
+    connect_held $scd $previous
     set previous [[$inst findITerm Q] getNet]
   }
 
@@ -239,7 +248,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   if {$sink ne $port} {
     $sink disconnect
-    $sink connect $previous
+    connect_held $sink $previous
   } else {
     if {[llength [$net getITerms]] > 0} {
       set tie_net [odb::dbNet_create $block "scan_out_tie_$chain"]
