@@ -12,6 +12,22 @@ and by the flat timing and clock report of ``make flat-timing`` and ``make clock
 netlists with the sign-off's extracted parasitics of each corner.
 
 
+Release 3.0
+===========
+
+Release 3.0 is a new layout of release 2.1's function. TRIG_CMD is now part of the sources, so it is synthesized
+and placed with the rest of the top instead of being built from spare gates, and every cell and route of both
+levels is new. The outline, die area, ports, pin shapes and places, pin order, macro places and power grid are
+those of release 2.1, so a floorplan or pad ring built for release 2.1 takes release 3.0 as it is. Every hand-off
+view (GDS, LEF obstructions, Liberty, netlists, SPEF and SDC) is written again from release 3.0's database, and
+the block Liberty's clock insertion follows the rebalanced partition trees (see "Clock" below).
+
+The interface specification now states the order in which the command unit takes commands that arrive on
+different ports. Software that sends a group or channel enable and a TRIG_CMD to one chip should send both on the
+same port, or send the TRIG_CMD in a later frame: a command on the upstream port whose stop bit falls in the same
+cycle as one on a downstream port is executed after it.
+
+
 Release 2.1
 ===========
 

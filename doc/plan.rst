@@ -956,7 +956,9 @@ Hold is closed at ff, 1.95 V, -40 C with 50 ps of uncertainty, in both modes.
 Each level repairs its own hold in the flow, and its ECO repairs what the
 extracted parasitics still show short. The flat timing confirms the paths
 across the boundary and into the SRAMs. Hold buffers must stay under 8% of
-cell area at each level.
+cell area at each level. The partition aims at 1.0%, which a balanced tree
+allows: release 2.0's unbalanced trees took it to 2.00%, and the target check
+gates the aim together with 0.30 ns of skew inside a partition at ss.
 
 ``afe_comp`` is timed from the mean clock arrival, which follows the channel
 registers' clock, so its 0 ns minimum needs no hold buffers at the top. Timed

@@ -41,3 +41,46 @@ foreach entry [lsort -unique $loads] {
   incr count
 }
 puts "eco: $count macro inputs buffered for their antennas"
+
+# relay output hold
+# Setup repair at global route can take the delay cells back out of a relay
+# output's path, and hold repair then leaves the port short (RSZ-0064):
+# relay_rx_hold[0] was 0.27 ns short at ff in release 3.0's first routed
+# top. Such a port gets delay cells beside it, ahead of the ECO's repair,
+# each of the largest size that keeps 0.1 ns of setup at ss.
+
+proc relay_slack {port} {
+  set hold [get_property [find_timing_paths -to $port -path_delay min -corner fast] slack]
+  set setup [get_property [find_timing_paths -to $port -path_delay max -corner slow] slack]
+  list $hold $setup
+}
+
+set added 0
+foreach port [get_ports {relay_tx[*] relay_rx_hold[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  set box [$bterm getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [expr {[ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]] + 20.0}]]
+  for {set count 0} {$count < 4} {incr count} {
+    if {[lindex [relay_slack $port] 0] >= 0.05} break
+    insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell sky130_fd_sc_hd__dlygate4sd3_1 \
+      -buffer_name hold_relay_eco -net_name hold_relay_eco_net -location $location
+    set cell ""
+    foreach iterm [[$bterm getNet] getITerms] {
+      if {[$iterm isOutputSignal]} { set cell [[$iterm getInst] getName] }
+    }
+    if {![string match hold_relay_eco* $cell]} { error "eco: [get_full_name $port] is driven by $cell, not the new delay cell" }
+    set fits 0
+    foreach master {dlygate4sd3_1 dlygate4sd1_1 buf_1} {
+      replace_cell $cell sky130_fd_sc_hd__$master
+      if {[lindex [relay_slack $port] 1] >= 0.1} { set fits 1; break }
+    }
+    if {!$fits} {
+      remove_buffers [get_cells $cell]
+      break
+    }
+    incr added
+  }
+  puts [format "eco: %s hold slack %.3f ns at ff, setup slack %.3f ns at ss" [get_full_name $port] {*}[relay_slack $port]]
+}
+puts "eco: $added delay cells at relay outputs"

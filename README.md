@@ -82,15 +82,15 @@ typical-only Liberty and are estimates.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests of the sources and of ECO 2's patched copy, `signoff run --only lock,design,bench,coverage,mutants` at both levels and `--only lock,design,bench` on `lemhi_roc_eco2`, the counter unit bench and its self-test, the partition through global placement with its constraint and floorplan checks and the spare report with its self-test, the top through floorplan, `signoff run --early` at both levels, and checks that the floorplan check fails on broken settings and the bench's FIFO rate on a slowed collector |
-| `make signoff` | rebuilds release 2.0's two levels from RTL to GDS with their ECOs and signs them off (`channel_group`, `lemhi_roc`), makes ECO 2 on the top and signs it off (`lemhi_roc_eco2`, then `--release`), and runs on the ECO's top and patched sources the scan-shift and four-state reset simulations, the counter unit bench and the wrap run, and on the partition with their self-tests; then flat timing, the clock report, the target checks, the worst paths, the spare report with its self-test, `make handoff` with its self-test, and the hand-off LEF pins against release 2.0's from the same run (hours; outside CI) |
-| `make eco2`, `eco2-endpoints`, `eco2-picture` | ECO 2 alone on release 2.0's signed-off top (build/lemhi_roc/results/sky130hd/lemhi_roc/eco2/); the slack of the endpoints behind the registers it joins, before and after; the picture of the spares it used |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the counter unit bench and its self-test, the partition through global placement with its constraint and floorplan checks and the spare report with its self-test, the top through floorplan, `signoff run --early` at both levels, and checks that the floorplan check fails on broken settings and the bench's FIFO rate on a slowed collector |
+| `make signoff` | rebuilds both levels from RTL to GDS with their ECOs and signs them off (`channel_group`, `lemhi_roc`, then `--release` on the top), runs the scan-shift and four-state reset simulations of both levels, the counter unit bench and the wrap run with their self-tests, then flat timing, the clock report, the target checks, the worst paths, the spare report with its self-test, `make handoff` with its self-test, and the hand-off LEF pins of both levels against release 2.1's (hours; outside CI) |
+| `make command-trace`, `command-trace-selftest` | the order in which the command unit takes commands from two ports, traced from internal signals in the bench as the sign-off builds it (build/command_trace/), and its run on a bench without its trace window |
 | `make handoff` | writes the hand-off views of the routed top to build/handoff/: GDS, LEF, Liberty per mode and corner, both levels' netlists and SPEF per corner, a self-contained SDC for each mode and the chain file, then checks them (`handoff-selftest` plants a bad input for each check) |
-| `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `eco-channel_group`, `eco-lemhi_roc` | one level through one flow stage or its ECO, from the saved database of the stage before |
+| `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `eco-channel_group`, `eco-lemhi_roc`, `pictures` | one level through one flow stage or its ECO, from the saved database of the stage before; layout pictures of both levels |
 | `make spare-report`, `spare-selftest`, `spare-pictures` | the spare cells of both levels: counts, coverage of every register, clock path and chain of every spare flop, ties and supplies; the report on planted faults; pictures of the clusters |
 | `make counter-test`, `wrap-test` and their `-selftest` | the unit bench of the configuration counters (seconds) and the top bench's run across the HIT_WRITES wrap (about six minutes), and their runs on broken copies |
 | `make flat-timing`, `clock-report`, `check-targets`, `worst-paths`, `port-budgets` | the project's own timing, clock, target and worst-path reports on the built levels (part of `make signoff`) |
-| `make pins-compare PINS_BEFORE=DIR`, `pins-selftest` | the hand-off LEF pins of both levels against another release's LEF files in DIR |
+| `make pins-compare`, `pins-selftest`, `pins-reference` | the hand-off LEF pins of both levels against another release's (`PINS_BEFORE`, by default release 2.1's in runs/pins-2.1/); the comparison on a clock pin 1 um taller; the writing of such a reference from a release's LEF files |
 
 Tools needed, as installed on the project's machines: the `signoff` command (the project's sign-off; it is run,
 never changed), OpenROAD-flow-scripts in `$FLOW_HOME` with OpenROAD and Yosys (with `read_slang`), Verilator,
@@ -115,7 +115,6 @@ earliest date and keeps the results found, so a stage is forced by deleting its 
 | doc/ | the interface specification, the implementation plan, the design review table and the integration notes |
 | constraints/ | SDC by level and mode |
 | tests/ | the model's generated cases, the scan benches and the faults that the sign-off plants |
-| eco/ | ECO 2: the patch of the RTL, model and bench that make applies to a copy of the sources, and the table of its spare gates |
 | flow/ | flow settings and the Tcl hooks: floorplan, pins, macros, power grid, spares, scan, clock trees, routing, ECO |
 | scripts/ | own checks: simulations, flat timing, clock report, targets, worst paths, spares, hand-off views and their checks, CI and sign-off targets |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
