@@ -7,7 +7,7 @@ of the hardened partition ``channel_group`` and six SRAM macros, and it is route
 from one clock, ``clk``, at 80 MHz in functional operation and at up to 20 MHz in scan shift. What the block does
 at its ports is given in the Lemhi-ROC interface specification.
 
-The figures below were measured on release 1.0 (commit c97a221), the database that is handed off, by its sign-off
+Unless a table names another release, the figures below were measured on release 1.0 (commit c97a221), by its sign-off
 and by the flat timing and clock report of ``make flat-timing`` and ``make clock-report``. The flat timing takes both
 netlists with the sign-off's extracted parasitics of each corner.
 
@@ -26,6 +26,10 @@ The interface specification now states the order in which the command unit takes
 different ports. Software that sends a group or channel enable and a TRIG_CMD to one chip should send both on the
 same port, or send the TRIG_CMD in a later frame: a command on the upstream port whose stop bit falls in the same
 cycle as one on a downstream port is executed after it.
+
+One output misses its budget in release 3.0's flat timing: ``relay_rx_hold[0]`` is valid 0.036 ns later at ss
+than the 6.2 ns after the mean clock that the relay budget gives, with its hold to the neighbour's -1.5 ns met
+by 0.091 ns at ff.
 
 
 Release 2.1
@@ -99,7 +103,7 @@ corridor, an H-tree of equal wire to the four partition clock pins, the partitio
 subtree for the top's registers and the SRAM clock pins. The chip's clock should reach ``clk`` with the slew that
 the ``sky130_fd_sc_hd__buf_4`` driver of the constraints gives, or less.
 
-.. list-table:: Clock arrival from the ``clk`` pin, release 1.0 (commit c97a221) (ns)
+.. list-table:: Clock arrival from the ``clk`` pin, release 3.0, flat clock report of the release run (ns)
    :header-rows: 1
 
    * - Sinks
@@ -107,37 +111,37 @@ the ``sky130_fd_sc_hd__buf_4`` driver of the constraints gives, or less.
      - tt_025C_1v80
      - ff_n40C_1v95
    * - Partition clock pins
-     - 2.050 to 2.078
-     - 1.157 to 1.172
-     - 0.767 to 0.775
+     - 2.193 to 2.201
+     - 1.236 to 1.252
+     - 0.817 to 0.824
    * - Partition registers
-     - 4.326 to 4.620
-     - 2.424 to 2.593
-     - 1.609 to 1.721
+     - 4.405 to 4.665
+     - 2.468 to 2.617
+     - 1.637 to 1.732
    * - Partition registers, from their partition's clock pin
-     - 2.276 to 2.543
-     - 1.267 to 1.421
-     - 0.842 to 0.946
+     - 2.211 to 2.465
+     - 1.232 to 1.365
+     - 0.820 to 0.908
    * - Top registers and lockup latches
-     - 4.375 to 4.898
-     - 2.414 to 2.714
-     - 1.589 to 1.793
+     - 4.379 to 4.996
+     - 2.422 to 2.771
+     - 1.595 to 1.829
    * - SRAM ``clk0`` pins
-     - 4.628 to 4.793
-     - 2.546 to 2.634
-     - 1.659 to 1.717
+     - 4.618 to 4.732
+     - 2.555 to 2.625
+     - 1.686 to 1.722
    * - Mean over every register
-     - 4.513
-     - 2.528
-     - 1.675
+     - 4.518
+     - 2.532
+     - 1.677
    * - Skew inside a partition
-     - 0.265
-     - 0.153
-     - 0.104
+     - 0.252
+     - 0.133
+     - 0.087
    * - Skew over the block, SRAM pins included
-     - 0.572
-     - 0.300
-     - 0.204
+     - 0.617
+     - 0.349
+     - 0.234
    * - Largest clock-pin slew
      - 0.197
      - 0.126

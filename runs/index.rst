@@ -416,3 +416,58 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 217,377
      - `release 2.1 <release-2.1.rst>`_
+   * - clock trial 1
+     - bb0b20d
+     - channel_group
+     - widened tree level, ``clkbuf_4`` delay, routed from release 2.1's placement
+     - +0.052
+     - 0.00
+     - +0.051
+     - 0
+     - 0
+     - 248,724
+     - `release 3.0 <release-3.0.rst>`_
+   * - clock trial 2
+     - bb0b20d and ``clkbuf_2``
+     - channel_group
+     - widened tree level, ``clkbuf_2`` delay, routed; kept
+     - +0.142
+     - 0.00
+     - +0.039
+     - 0
+     - 0
+     - 248,417
+     - `release 3.0 <release-3.0.rst>`_
+   * - release 3.0, first run
+     - df75801
+     - channel_group
+     - sign-off FAIL on drc (m3.7, three holes at south pins); the top stopped in global placement on a buffered synchronizer net
+     - +0.139
+     - 0.00
+     - +0.058
+     - 0
+     - 3
+     - 251,300
+     - `release 3.0 <release-3.0.rst>`_
+   * - release 3.0
+     - 56617e6, then a88a02b from the top's ECO on
+     - channel_group
+     - GDS, ECO (3 pin holes filled), sign-off PASS
+     - +0.139
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 251,300
+     - `release 3.0 <release-3.0.rst>`_
+   * - release 3.0
+     - 56617e6, then a88a02b from the top's ECO on
+     - lemhi_roc
+     - GDS, ECO (2 relay delay cells), sign-off PASS, release PASS; flat setup -0.036 ns at ``relay_rx_hold[0]``
+     - +0.082
+     - 0.00
+     - +0.050
+     - 0
+     - 0
+     - 217,056
+     - `release 3.0 <release-3.0.rst>`_

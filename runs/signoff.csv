@@ -3,33 +3,33 @@ channel_group,bench_fifo_hits_per_cycle,1
 channel_group,bench_group_hits_per_cycle,1
 channel_group,bench_port_rx_cycles_per_packet,66
 channel_group,bench_port_tx_cycles_per_packet,66
-channel_group,cell_area_um2,255030
+channel_group,cell_area_um2,251300
 channel_group,core_area_um2,429090
 channel_group,die_area_um2,443569
 channel_group,excepted_endpoints,64
 channel_group,exceptions,6
-channel_group,hold_slack_ns,0.050835
+channel_group,hold_slack_ns,0.058015
 channel_group,max_delays_ns,3
 channel_group,period_ns,12.5
-channel_group,power_mw,14.8209
-channel_group,setup_slack_ns,0.113154
+channel_group,power_mw,14.5082
+channel_group,setup_slack_ns,0.139175
 channel_group,synth_cells,16989
 channel_group,timed_endpoints,26396
-channel_group,wire_length_um,842288
+channel_group,wire_length_um,839575
 lemhi_roc,bench_fifo_hits_per_cycle,1
 lemhi_roc,bench_group_hits_per_cycle,1
 lemhi_roc,bench_port_rx_cycles_per_packet,66
 lemhi_roc,bench_port_tx_cycles_per_packet,66
-lemhi_roc,cell_area_um2,217377
+lemhi_roc,cell_area_um2,217056
 lemhi_roc,core_area_um2,4.97347e+06
 lemhi_roc,die_area_um2,5.13785e+06
 lemhi_roc,excepted_endpoints,260
 lemhi_roc,exceptions,8
-lemhi_roc,hold_slack_ns,0.050745
+lemhi_roc,hold_slack_ns,0.050104
 lemhi_roc,max_delays_ns,5
 lemhi_roc,period_ns,12.5
-lemhi_roc,power_mw,113.834
-lemhi_roc,setup_slack_ns,0.168097
-lemhi_roc,synth_cells,12472
-lemhi_roc,timed_endpoints,22676
-lemhi_roc,wire_length_um,1.47603e+06
+lemhi_roc,power_mw,112.712
+lemhi_roc,setup_slack_ns,0.081951
+lemhi_roc,synth_cells,12367
+lemhi_roc,timed_endpoints,22680
+lemhi_roc,wire_length_um,1.46318e+06

@@ -7,76 +7,77 @@ packets into a 1,024-packet SRAM FIFO and relays them up a tree of chips over fo
 configuration. It is built in sky130hd at 80 MHz as two levels: four copies of the hardened partition
 `channel_group` (16 channels each) and the top `lemhi_roc` with six SRAMs.
 
-<img src="runs/lemhi_roc_eco2_spares.png" width="600" alt="lemhi_roc routed, partitions along the north edge, SRAMs along the south, spare clusters in magenta, the spares used by release 2.1 in black">
+<img src="runs/lemhi_roc_routed.png" width="600" alt="lemhi_roc routed, metal layers only, partitions along the north edge, SRAMs along the south">
 
-The picture is the routed top of release 2.1 with its spare clusters in magenta and the 16 spare gates that
-release 2.1 used, drawn larger, in black. runs/ also holds the partition's picture and the pictures of earlier
-releases.
+The picture shows the routed top of release 3.0, metal layers only. runs/ also holds the partition's picture, the
+spare clusters of both levels and the pictures of earlier releases.
 
-**Release 2.1, databases and sign-off runs from commit f7eca95: SIGNOFF PASS for `channel_group`, `lemhi_roc`
-and `lemhi_roc_eco2`, and `signoff run --release` PASS on `lemhi_roc_eco2`.** Release 2.1 adds the command trigger
-TRIG_CMD (0x09) to release 2.0 as a metal-only ECO: a write with bit 0 set gives one periodic trigger to every
-channel that takes periodic triggers, with a timestamp fixed from the command's stop bit, and leaves TRIG_CTRL,
-PERIOD and the generator's phase alone. The ECO starts from release 2.0's signed-off top and builds the new logic
-from 16 of its spare gates in three clusters near the registers they join. No cell is added, removed, moved or
-resized, the partition is release 2.0's, and no port or pin changes (runs/eco2.rst).
+**Release 3.0, databases and sign-off from one `make signoff` in a clean clone (runs/release-3.0.rst): SIGNOFF PASS
+for `channel_group` and `lemhi_roc`, and `signoff run --release` PASS on `lemhi_roc`.** Release 3.0 is a new base
+with release 2.1's function. The command trigger TRIG_CMD (0x09), which release 2.1 made in metal only from spare
+gates, is now in the RTL, the model, the bench and the interface specification, and both levels are built again
+from RTL to GDS. The outline, die area, ports, pins, pin order, macro places and power grid are release 2.1's, and
+the hand-off LEF pins of both levels equal release 2.1's. The specification now states the cycle from which a
+command competes for the command unit on each port and that round robin orders only commands competing in one
+cycle, and the bench checks a group or channel write against a TRIG_CMD from another port. The partition's free and
+gated clock trees are balanced again: slew repair widens a tree level instead of adding one.
 
-One `make signoff` in a clean clone at commit f7eca95, with an empty build/ folder and the specification's locked
-limits beside it, built release 2.0 and then ECO 2 in 2 h 22 min and gave SIGNOFF PASS for `channel_group` (28
-checks), `lemhi_roc` (31) and `lemhi_roc_eco2` (32), the lock check passing at all three, and `signoff run
---release` PASS on `lemhi_roc_eco2` (33 checks, the record check comparing 19 figures). Under [frozen] against
-release 2.0's signed-off top, cells added, removed, resized and moved are all 0, and 49 nets were routed again
-(goal 60). Every own check ran on the ECO's database and passed, as did `make handoff` with its self-test, and the
-hand-off LEF pins equal release 2.0's from the same run. The bench catches a dropped and a delayed command pulse.
-signoff/pending is empty. runs/release-2.1.rst records the run.
+The release run was one `make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build/ folder and
+the specification's locked limits beside it. It started at commit 56617e6 and was moved to commit a88a02b, which
+changes only the top ECO's script, while paused after the top's routing and before any step had read that script.
+It gave SIGNOFF PASS for `channel_group` (28 checks) and `lemhi_roc` (31), the lock check passing at both, and
+`signoff run --release` PASS on `lemhi_roc` (32 checks, the record check comparing 19 figures). Two of the
+project's own checks fail, so `make signoff` ended with status 2: flat timing misses setup at ss by 0.036 ns on
+`relay_rx_hold[0]`, and the top's spare report finds 18 registers at the south edge with too few spare gates
+within 600 um. Every other own check passed, the hand-off and its self-test included, and the hand-off LEF pins of
+both levels equal release 2.1's. The partition's skew at ss is 0.252 ns (aim 0.30 ns; release 2.1 0.440 ns) and
+its hold buffers are 0.71% of its cell area (aim 1.0%; release 2.1 2.00%).
 
-Release 2.0 (HIT_WRITES wrapping in the sources, spare cells at both levels, clock-tree transition held to 0.5 ns)
-is the first half of `make signoff` and is built and signed off in every run. Its own checks and records are
-those of commit 579d756 (runs/release-2.0.rst); `make signoff` at commit 528fade rebuilds it on its own. Earlier
-releases are rebuilt from their own commits: release 1.1 (HIT_WRITES wrap by ECO on release 1.0) with
-`make signoff` at commit b0e4fc5, and release 1.0 (saturating HIT_WRITES) with `make signoff` at commit c97a221.
+Earlier releases are rebuilt from their own commits: release 2.1 (TRIG_CMD by metal-only ECO on release 2.0) with
+`make signoff` at commit f7eca95, release 2.0 at 528fade, release 1.1 (HIT_WRITES wrap by ECO on release 1.0) at
+b0e4fc5, and release 1.0 (saturating HIT_WRITES) at c97a221.
 
 ## Targets and results
 
-Every figure comes from the release 2.1 run (databases and sign-off from commit f7eca95); the top's figures are
-those of the ECO's top, `lemhi_roc_eco2`. The last column names the report: "release" is
+Every figure comes from the release 3.0 run (runs/release-3.0.rst). The last column names the report: "release" is
 `signoff run` or the target checks, "flat" the project's flat timing and clock report on both levels' netlists with
 the sign-off's extracted parasitics, "own" one of the project's other checks. SRAM paths rest on the kit's
-typical-only Liberty and are estimates.
+typical-only Liberty and are estimates. Two rows are missed, both in the project's own checks: flat setup at one
+relay output, and the spare coverage of 18 top registers at the south edge (see Open items).
 
 | target | required | result | source |
 |---|---|---|---|
-| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.113 ns, top +0.168 ns, flat +0.044 ns | release |
-| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | partition +0.051 ns, top +0.051 ns, flat +0.035 ns (ff) | release |
-| modes | func 12.5 ns, shift 50 ns | both pass at three corners, in sign-off and flat | release |
-| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.035 ns at ff on the worst of 64 inputs (afe_comp[1]), SAR loop setup +1.256 ns at ss | flat |
-| clock-tree transition (release 2.0) | <= 0.5 ns at every pin of the tree, every corner and mode | 0.364 ns at ss, 0.228 ns at tt, 0.162 ns at ff (inside a partition's register tree; the top's own tree 0.353 ns at ss), both modes; 1.072 ns in release 1.1 | flat, release |
-| insertion inside a partition | <= 3.5 ns | 2.640 ns at most, ss | flat |
-| insertion from the block pin | <= 6.0 ns | 5.070 ns at most, ss | flat |
-| skew inside a partition | <= 0.6 ns | 0.440 ns ss, 0.164 ns ff | flat |
-| skew across the block, SRAM clock pins included | <= 0.8 ns | 0.664 ns ss, 0.222 ns ff | flat |
-| clock-pin slew | <= 150 ps at tt | 114 ps at a register, SRAM clock pins 68 to 77 ps (200 ps at two SRAM pins in release 2.0's first run); sign-off's clocks check, which leaves macro pins out, passes at 114 ps | flat, release |
-| DAC register to afe_dac pin | 1.5 ns | 1.434 ns worst channel, ss | flat |
-| relay outputs | 6.2 ns, minimum -1.5 ns from the mean | flat hold +0.090 ns at ff, setup +0.044 ns at ss (relay_tx[3]) | flat |
+| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.139 ns, top +0.082 ns; flat -0.036 ns at `relay_rx_hold[0]`, the only failing end of 62,520 | release, flat |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | partition +0.058 ns, top +0.050 ns, flat +0.050 ns (ff) | release |
+| modes | func 12.5 ns, shift 50 ns | both pass at three corners in sign-off; flat passes in shift and fails setup in func at ss (above) | release, flat |
+| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.089 ns at ff on the worst of 64 inputs (afe_comp[1] of `u_group3`), SAR loop setup +1.482 ns at ss | flat |
+| clock-tree transition | <= 0.5 ns at every pin of the tree, every corner and mode | 0.387 ns at ss, 0.246 ns at tt, 0.173 ns at ff (the top's core register tree), both modes | flat, release |
+| insertion inside a partition | <= 3.5 ns | 2.465 ns at most, ss | flat |
+| insertion from the block pin | <= 6.0 ns | 4.996 ns at most, ss | flat |
+| skew inside a partition | <= 0.6 ns; aim 0.30 ns at ss | 0.252 ns ss, 0.087 ns ff (release 2.1: 0.440 and 0.164) | flat, release |
+| skew across the block, SRAM clock pins included | <= 0.8 ns | 0.617 ns ss, 0.234 ns ff | flat |
+| clock-pin slew | <= 150 ps at tt | 106 ps at a register, SRAM clock pins under it; sign-off's clocks check passes | flat, release |
+| DAC register to afe_dac pin | 1.5 ns | 1.432 ns worst channel, ss | flat |
+| relay outputs | 6.2 ns, minimum -1.5 ns from the mean | flat hold +0.091 ns at ff; flat setup -0.036 ns at ss on `relay_rx_hold[0]` (top sign-off +0.082 ns) | flat, release |
 | SRAM input slew and load | 1.5 ns and the cells' limits | pass at every corner | release |
-| hold buffers | < 8% of cell area | partition 2.00%, top 0.37% | release |
+| hold buffers | < 8% of cell area; partition aim 1.0% | partition 0.71% (release 2.1: 2.00%), top 0.50% | release |
 | partition utilization at the start, shape | 50%, roughly square | 49.92%, 665.6 x 666.4 um | release |
 | channels between partitions | <= 30 um | 29.9 um | release |
 | block aspect | about 2:1, long edge north | 3,093.0 x 1,661.1 um, 1.86:1 | release |
-| static IR drop per rail | 3% (1.0% partition + 2.0% top) | partition 0.007%, top 0.560%, 0.57% summed | release |
+| static IR drop per rail | 3% (1.0% partition + 2.0% top) | partition 0.007%, top 0.551% | release |
 | FIFO throughput | 1 hit a cycle | bench_fifo_hits_per_cycle 1.000, from two HIT_WRITES reads | release |
 | relay ports | 66 cycles a packet each way | 66.00 tx, 66.00 rx | release |
 | one group loaded | 1 hit a cycle | bench_group_hits_per_cycle 1.000, on a partition's hit_valid | release |
 | mutants | 26 of 30, 14 of 20 control | 30/30 and 20/20 at both levels | release |
 | coverage | 90% lines and branches | top 99.7/99.2%, partition 100/100% | release |
 | DRC, LVS, antennas | clean | clean at both levels | release |
-| scan | every flop in a chain | 26,245 flops (172 of them spares) in 8 chains, shifted in simulation | own |
+| scan | every flop in a chain | 26,247 flops (174 of them spares) in 8 chains, shifted in simulation | own |
 | HIT_WRITES | counts modulo 2^16, error counters saturate | 0xFFD9 then 0x0029 across the wrap in mid-traffic, RX_ERR held at 0xFFFF, in the wrap run | own |
-| spare coverage (release 2.0) | 40 spare gates within 300 um and 90 within 600 um of every register | partition 40 and 160 at the least over 5,628 registers, top 40 and 100 over 3,569; after ECO 2 the top's free gates give 27 and 100 | own |
-| spare share (release 2.0) | about 3% of the level's cells | partition 400 cells, 2.05%; top 872 cells, 5.24%, the least that the coverage rule allows (see the plan) | own |
-| metal-only ECO (release 2.1) | no cell added, removed, resized or moved; base layers, ports, pins, outline and clock tree frozen | 0, 0, 0 and 0; frozen items unchanged; 16 spare gates used in three clusters | release |
-| nets routed again (release 2.1) | at most 60, from a trial run | 49 | release |
-| command trigger (release 2.1) | timestamp of the stop bit's cycle + 5 (upstream) or + 4 (downstream) | exact in the bench for both ports, all 64 channels equal with traffic ahead; a dropped and a delayed pulse both caught | release |
+| spare coverage | 40 spare gates within 300 um and 90 within 600 um of every register | partition 40 and 160 at the least over 5,628 registers; top 40 within 300 um everywhere, but 18 registers at the south edge have 60 to 80 within 600 um (missed) | own |
+| spare share | about 3% of the level's cells | partition 400 cells, 2.09%; top 897 cells, 5.41% | own |
+| command trigger | timestamp of the stop bit's cycle + 5 (upstream) or + 4 (downstream) with nothing ahead | exact in the bench for both ports; a dropped and a delayed pulse both caught by the sign-off's faults check | release |
+| command order | as the interface specification states | a group enable and a TRIG_CMD with stop bits in one cycle on two ports, both assignments; writes 2, 3 and 4 cycles ahead of a TRIG_CMD: channels and timestamps exact | release, own |
+| pins | those of release 2.1 | hand-off LEF of the top and view LEF of the partition equal release 2.1's, 0 differences | own |
 
 ## Using the repository
 
@@ -114,35 +115,35 @@ earliest date and keeps the results found, so a stage is forced by deleting its 
 | model/ | the Python reference model and the generator of tests/cases/ |
 | doc/ | the interface specification, the implementation plan, the design review table and the integration notes |
 | constraints/ | SDC by level and mode |
-| tests/ | the model's generated cases, the scan benches and the faults that the sign-off plants |
+| tests/ | the model's generated cases, the scan benches, the command-order probe and the faults that the sign-off plants |
 | flow/ | flow settings and the Tcl hooks: floorplan, pins, macros, power grid, spares, scan, clock trees, routing, ECO |
 | scripts/ | own checks: simulations, flat timing, clock report, targets, worst paths, spares, hand-off views and their checks, CI and sign-off targets |
 | signoff/ | sign-off configurations, the specification's limits and the pending list |
-| runs/ | the run table, run records, layout pictures and sign-off excerpts |
+| runs/ | the run table, run records, layout pictures, sign-off excerpts and release 2.1's pins |
 
 ## Open items
 
-Nothing is open on signoff/pending. The project's own checks carry these:
+Nothing is open on signoff/pending, and both levels are signed off. The project's own checks carry these:
 
-- ECO 2 used 16 of the top's 720 spare gates. The free gates left give every register at least 27 within 300 um
-  and 100 within 600 um, and 226 registers near clusters 20, 22 and 24 now have fewer than 40 within 300 um. The
-  spare report judges the coverage rule on the spares as placed and reports the free gates' coverage beside it.
-- ECO 2 does not steer the router's layers at the spare inputs. It checks the antenna rule on every net that it
-  touched instead, and the sign-off's antenna check passes on the whole top.
-- The change's routes touch every routing layer from li1 to met5, so a mask set for release 2.1 renews all
-  interconnect masks; only the base layers are held.
-- The bench's author saw no channel take a command trigger when a GROUP_TRIG_EN write and a TRIG_CMD came in on two
-  ports in the first frames allowed after reset, and the test now sends both on one port. A probe that started the
-  two frames in one cycle, 70 cycles after reset, found the enable in effect in time, as the interface
-  specification states. The bench's case was not analysed further.
-
-- The top carries 5.24% of its cells as spares, not the plan's 3%. The coverage rule allows no fewer, because the
-  top's registers lie along two 2,700 um rows (plan, section Spare cells).
-- Four of the top's eight scan chains end on a spare flop, whose reset is tied off, so those scan outputs are known
-  one clock after reset rather than at reset.
-- The plan's clock aims are restated from the built trunk (partition pins at 2.2 ns, sinks 4.35 to 5.1 ns at ss;
-  this release 2.21 to 2.24 and 4.41 to 5.07 ns); every insertion and skew limit holds.
-- Flat setup is narrowest on `relay_tx[3]` (+0.044 ns at ss), whose path carries three delay cells from hold
-  repair for the neighbour's hold window, and flat hold on `afe_comp[1]` (+0.035 ns at ff).
+- Flat setup at ss misses by 0.036 ns on `relay_rx_hold[0]`, the one failing end of 62,520, against the locked
+  6.2 ns output budget from the mean clock. Global route's setup repair had taken the path's hold delay out, so the
+  top's ECO adds delay cells at a relay output that hold repair leaves short. It judged the added `dlygate4sd3_1`
+  against 0.1 ns of setup on its own parasitics and reference (+0.149 ns), and the top's sign-off reads +0.082 ns,
+  but flat timing, whose reference is the mean over every register of the block, reads -0.036 ns. A smaller delay
+  cell or a larger setup margin in that step is the fix; it has not been run.
+- The spare report fails at the top: 18 registers at the south edge (the chip ID register, the relay hold flops
+  and the external trigger's first synchronizer stage, at y = 37 to 72 um between x = 1,491 and 1,596 um) have 40
+  spare gates within 300 um but only 60 to 80 within 600 um, under the 90 of the rule. The spares are placed by the
+  same rule as before; in release 3.0 these registers sit beside their pins at the south edge, where the cluster
+  grid has its lowest row at y = 157 um. The top's spare self-test could not run, because it starts from a clean
+  report; the partition's passed.
+- The top carries 5.41% of its cells as spares, not the plan's 3% (plan, section Spare cells).
+- Three of the top's eight scan chains end on a spare flop, whose reset is tied off, so those scan outputs are
+  known one clock after reset rather than at reset.
+- The clock report's listed aim for the partition pin to its registers (2.25 to 2.55 ns at ss, set from the
+  partition's own report before the build) is missed at 2.211 ns in flat timing; the plan restates it. It is listed,
+  not gated.
+- The bench's model of the command order follows commands with nothing else ahead. Behind a read, a forwarded
+  packet or a round robin it gives a window, not a cycle.
 
 The block is 1,661 um tall, not the plan's 1,595 um, because the partition came out at 666 um.
