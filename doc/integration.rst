@@ -37,8 +37,11 @@ Release 2.1
 
 Release 2.1 adds the command trigger: a write of 1 to bit 0 of the global register TRIG_CMD (0x09) gives one
 periodic trigger to every channel that has periodic triggers enabled, with a timestamp that the interface
-specification fixes from the command's stop bit. A broadcast write of TRIG_CMD fires every chip of a tree at once
-and leaves each chip's TRIG_CTRL and PERIOD as they were, so a pedestal or noise run can be started by command.
+specification fixes from the command's stop bit. A broadcast write of TRIG_CMD fires every chip of a tree, and
+leaves each chip's TRIG_CTRL and PERIOD as they were, so a pedestal or noise run can be started by command. It does
+not fire them at once: each chip executes it at its own stop bit + 5 and forwards it in a frame that starts no
+earlier, so each level of the tree fires at least 70 cycles after the level above, and on aligned counters the
+hits of one broadcast carry timestamps that differ by that much from level to level.
 Software that never writes 0x09 sees no change, since the address read 0 and ignored writes before.
 
 The change was made in metal only on the layout of release 2.0, from its spare gates. No port, pin, pin shape, cell
@@ -219,7 +222,18 @@ two chips' clocks arrive. The block assumes that a neighbour's
 insertion delay is at most 1.3 ns shorter than its own and that the board adds at most 0.2 ns of clock skew, so
 its relay outputs carry a minimum output delay of -1.5 ns and must not change earlier than 1.5 ns after the mean
 clock arrival. The board's routing of the relay links and of the clock to the chips must keep within these two
-figures.
+figures for hold.
+
+Setup asks more of the board. The relay outputs are held to reach their pins 12.5 - 6.2 - 0.4 = 5.9 ns after the
+sender's mean clock (the 6.2 ns output budget and the 0.4 ns setup uncertainty), and the receiver closes its relay
+inputs for data that arrives 6.2 ns after its own mean clock. A link therefore closes setup only while the
+receiver's clock arrives no more than 0.3 ns before the sender's, board skew and flight time included. With the
+0.2 ns of board skew, a receiver's insertion delay may be no more than about 0.1 ns, less the flight time, shorter
+than its sender's, and since each link times signals both ways (``relay_tx`` one way, ``relay_rx_hold`` the other),
+the two chips' insertion delays must agree that closely. A receiver whose clock arrives 1.5 ns earlier sees the data
+7.4 ns plus flight time after its own mean clock. Setup slack at a chip's relay outputs and inputs widens the
+condition. Release 3.0's flat timing at ss leaves none at ``relay_rx_hold[0]`` (-0.036 ns, above) and 0.002 ns at
+``relay_rx_hold[3]``; its records do not give the slack of the relay inputs.
 
 The block's own mean insertion delay moves from 1.675 ns at ff to 4.513 ns at ss, so the 1.3 ns spread holds only
 between chips of one tile that run at nearly the same process, voltage and temperature. In release 1.0 the

@@ -243,8 +243,11 @@ for the partition's 16 channels, packed the same way.
      - Scan chains 0 and 1 of the partition
 
 ``ts``, ``trig_periodic`` and ``trig_external`` are registered once at the
-partition input, alike in every copy. ``scan_out`` is tied to 0 in the RTL and
-connected when the flow stitches the chains.
+partition input, alike in every copy. A pulse on ``trig_periodic`` or
+``trig_external`` in cycle q is a request at the channels in cycle q+1 that
+stores the ``ts`` value of cycle q, and an ``afe_disc`` edge in cycle n is a
+request in cycle n+2 that stores the ``ts`` value of cycle n+1. ``scan_out`` is
+tied to 0 in the RTL and connected when the flow stitches the chains.
 
 .. list-table:: ``hit_data`` fields
    :header-rows: 1
@@ -269,7 +272,8 @@ Configuration port
 A request is a cycle in which ``cfg_sel`` is 1 together with ``cfg_write`` or
 ``cfg_read``. A request on the ports in cycle k is registered at the edge that
 ends cycle k. A write is in effect from cycle k+2. For a read, ``cfg_rvalid``
-is 1 and ``cfg_rdata`` is valid in cycle k+2 only. The top presents at most
+is 1 and ``cfg_rdata`` is valid in cycle k+2 only, and ``cfg_rdata`` carries
+the register or status value of cycle k+1. The top presents at most
 one request per cycle and never two reads less than three cycles apart.
 
 Hit link
@@ -367,7 +371,8 @@ register's clock edge to the ``afe_dac`` pin, which is reported for every
 channel and aimed at 1.5 ns at the slow corner.
 
 A conversion is numbered by edges E0, E1, ... where E0 is the edge at which the
-trigger is taken. L is the value of RESET_LEN, with 0 treated as 1.
+trigger is taken. L is the value of RESET_LEN in effect in the cycle that ends
+with E9, with 0 treated as 1.
 
 .. list-table::
    :header-rows: 1
@@ -434,7 +439,7 @@ periodic generator or from a command trigger (a write to TRIG_CMD).
      - ``ext_trig`` rises in cycle n
      - cycle n+4
      - n+2
-     - TRIG_CTRL[1], GROUP_TRIG_EN[2], CHAN_CTRL[0], CHAN_CTRL[3]
+     - TRIG_CTRL[1] as in effect in cycle n+2, GROUP_TRIG_EN[2], CHAN_CTRL[0], CHAN_CTRL[3]
 
 A request is taken at the edge that ends its cycle when the channel is idle,
 its type is enabled, and the hit buffer holds fewer than ``HIT_DEPTH``
@@ -652,8 +657,9 @@ Each source keeps its own order, oldest first. A downstream port's frame
 register is filled by forwarding and by replies for that port, and a reply
 goes first when both are ready in one cycle. Replies do not depend on PORT_EN.
 
-A write to UPSTREAM or PORT_EN applies to packets routed after it. A packet
-already in a frame register is sent on that port.
+A write to UPSTREAM or PORT_EN applies to packets routed after it. A forwarded
+packet's targets are taken from PORT_EN when it reaches the head of the upstream
+queue. A packet already in a frame register is sent on that port.
 
 
 Configuration
@@ -858,7 +864,8 @@ The packet builder adds the chip ID, the block channel and the parity, and
 writes one packet per cycle into the hit FIFO. The FIFO holds 1,024 packets
 and gives them to the upstream merge oldest first, so hits of one channel
 leave in the order in which they were taken. The order between channels is
-set by the arbiters and is free.
+set by the arbiters, round robin: a channel with a hit waiting waits for at
+most one hit of each other channel of its group.
 
 A FIFO slot is free from the cycle after its packet is read. The collector
 takes a hit from a receive queue only when the free slots outnumber every hit
@@ -920,7 +927,7 @@ Conflicts and ordering
    * - Write to a full FIFO
      - Cannot happen. The collector stops first, and the slot of a packet being read is free only from the next cycle
    * - Replies, local hits and relayed packets for the upstream port
-     - Round robin, one packet per frame. The order within each source is kept, and the interleaving of the three is free
+     - Round robin, one packet per frame. The order within each source is kept, and a source with a packet waiting waits for at most one packet of each other source
    * - A reply and a forwarded packet for one downstream frame register in one cycle
      - The reply goes first. The forwarded packet keeps waiting and its 4,096-cycle count runs on
    * - Broadcast write while a downstream port is held
@@ -947,8 +954,8 @@ Conflicts and ordering
      - The counter is cleared and the increment is lost
    * - Counter increment and a read of its low byte in one cycle
      - The low byte returned and the high byte captured come from the same value
-   * - PERIOD loaded in the cycle its count expires
-     - The load wins, that pulse is not given, and the next comes N cycles later
+   * - PERIOD loaded by a write executed in cycle e when the count expires in cycle e+1
+     - The load wins, that pulse is not given, and the next comes in cycle e+1+N. A pulse due in cycle e is given
    * - TRIG_CMD executed in the cycle the generator's count expires (from release 2.1 on)
      - One pulse goes to the channels, and each channel sees one periodic request. The generator keeps its phase
    * - Command trigger at a channel that is converting or whose hit buffer is full (from release 2.1 on)

@@ -13,14 +13,15 @@ The picture shows the routed top of release 3.0, metal layers only. runs/ also h
 spare clusters of both levels and the pictures of earlier releases.
 
 **Release 3.0, databases and sign-off from one `make signoff` in a clean clone (runs/release-3.0.rst): SIGNOFF PASS
-for `channel_group` and `lemhi_roc`, and `signoff run --release` PASS on `lemhi_roc`.** Release 3.0 is a new base
-with release 2.1's function. The command trigger TRIG_CMD (0x09), which release 2.1 made in metal only from spare
-gates, is now in the RTL, the model, the bench and the interface specification, and both levels are built again
-from RTL to GDS. The outline, die area, ports, pins, pin order, macro places and power grid are release 2.1's, and
-the hand-off LEF pins of both levels equal release 2.1's. The specification now states the cycle from which a
-command competes for the command unit on each port and that round robin orders only commands competing in one
-cycle, and the bench checks a group or channel write against a TRIG_CMD from another port. The partition's free and
-gated clock trees are balanced again: slew repair widens a tree level instead of adding one.
+for `channel_group` and `lemhi_roc`, and `signoff run --release` PASS on `lemhi_roc`. Release 3.0 is not signed off:
+two of the project's own checks fail, flat timing and the top's spare report, and both stand in signoff/pending.**
+Release 3.0 is a new base with release 2.1's function. The command trigger TRIG_CMD (0x09), which release 2.1 made
+in metal only from spare gates, is now in the RTL, the model, the bench and the interface specification, and both
+levels are built again from RTL to GDS. The outline, die area, ports, pins, pin order, macro places and power grid
+are release 2.1's, and the hand-off LEF pins of both levels equal release 2.1's. The specification now states the
+cycle from which a command competes for the command unit on each port and that round robin orders only commands
+competing in one cycle, and the bench checks a group or channel write against a TRIG_CMD from another port. The
+partition's free and gated clock trees are balanced again: slew repair widens a tree level instead of adding one.
 
 The release run was one `make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build/ folder and
 the specification's locked limits beside it. It started at commit 56617e6 and was moved to commit a88a02b, which
@@ -123,7 +124,9 @@ earliest date and keeps the results found, so a stage is forced by deleting its 
 
 ## Open items
 
-Nothing is open on signoff/pending, and both levels are signed off. The project's own checks carry these:
+Release 3.0 is not signed off while the first two items fail. Both levels give SIGNOFF PASS, but the design counts
+as signed off only when the project's own checks pass as well, and these two are the project's own. They stand in
+signoff/pending as `flat_timing` and `spare_report`, with the release run's figures.
 
 - Flat setup at ss misses by 0.036 ns on `relay_rx_hold[0]`, the one failing end of 62,520, against the locked
   6.2 ns output budget from the mean clock. Global route's setup repair had taken the path's hold delay out, so the
