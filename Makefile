@@ -234,3 +234,4 @@ include scripts/spares.mk
 include scripts/ci.mk
 include scripts/release.mk
 include scripts/trace.mk
+include scripts/antenna.mk

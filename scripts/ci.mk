@@ -1,7 +1,8 @@
 # checks of every landing: the model's tests, function sign-off of both
 # levels, the unit bench of the counters and its self-test, the bench's FIFO
 # rate on a slowed collector, the partition through global placement with its
-# spares, the top through floorplan, early sign-off and the floorplan rules
+# spares, the top through floorplan, early sign-off, the floorplan rules and
+# the GDS antenna check on its drawn cases
 
 CI_DIR = build/ci
 CI_VIEWS = $(CI_DIR)/views
@@ -12,7 +13,7 @@ CI_SRAM_VIEWS = $(foreach sram,$(SRAMS),$(CI_VIEWS)/$(sram).lef $(CI_VIEWS)/$(sr
 
 .PHONY: ci ci-model ci-function ci-spares ci-early ci-floorplan ci-selftest
 
-ci: ci-model ci-function bench-selftest counter-test counter-selftest ci-flow ci-spares ci-early ci-floorplan ci-selftest
+ci: ci-model ci-function bench-selftest counter-test counter-selftest ci-flow ci-spares ci-early ci-floorplan ci-selftest antenna-selftest
 	@echo "CI: every check passed"
 
 ci-model:

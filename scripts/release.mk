@@ -43,7 +43,7 @@ signoff-simulations: $(ECO_RESULTS)/6_final.odb $(TOP_FINAL)
 # make -j. The pins of both levels are compared with release 2.1's.
 signoff-checks:
 	$(MAKE) -k flat-timing clock-report check-targets targets-selftest worst-paths worst-paths-selftest \
-		spare-report spare-selftest; checks=$$?; \
+		spare-report spare-selftest antenna-report antenna-selftest; checks=$$?; \
 	$(MAKE) handoff && $(MAKE) handoff-selftest; handoff=$$?; \
 	$(MAKE) pins-compare && $(MAKE) pins-selftest; pins=$$?; \
 	test $$checks -eq 0 -a $$handoff -eq 0 -a $$pins -eq 0
