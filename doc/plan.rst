@@ -820,6 +820,33 @@ repairs the rest without a margin. In the release run it buffered one SRAM
 address input (``addr0[7]`` of the relay buffer's upper macro), and the ECO
 routed in one run.
 
+OpenROAD's antenna check sees only the top's own metal: the abstract of a
+macro has no antenna values for its outputs and only the gate area that the
+flow gives its inputs. Inside the partition, an output's driver can join its
+met3 pin on the south edge only through met4, and the pin then carries met3
+that the abstract does not show: 27 of the partition's 59 outputs, with up to
+347 um2 of side area (``hit_data[37]``), against the 400 that one flop's D
+pin allows without a diode. On release 3.0's top, 11 such nets broke the rule
+in the GDS while check_antennas passed. Before global routing, the top
+therefore puts a ``buf_4`` beside each south output of each partition that
+reaches a cell of the top, with an antenna diode beside it, so that the pin's
+met3 meets 0.2475 um2 of gate and 0.43 um2 of diffusion within a few um of
+the edge (a ratio of about 1,450 against 2,774). The buffer and the net to the
+pin are marked do-not-touch, so that no repair sizes the buffer down, removes
+it or adds a cell on that net. The north front-end outputs end on met2 with at
+most 30 um2 of side area not joined to their drivers, and the top's port
+buffers stand directly above them.
+
+The project's GDS antenna check (``make antenna-report``,
+``scripts/antenna_gds.drc``) judges the routed top from its GDS, with the
+metal and gates inside the partitions, the SRAMs and the cells. For each layer
+from li1 to met5 it forms the nets from that layer and the layers below, as
+they stand when that layer is etched, so that a driver or a diode counts only
+from the metal that joins it, and sets each metal's side area and each cut's
+area against the gate area of its net, with the technology LEF's tables at the
+net's diffusion area. ``make antenna-selftest`` runs it on four drawn cases,
+and CI runs that.
+
 ``make`` reruns a stage, an ECO or a set of views only when the content of its
 inputs changes. A stage's stamp (in ``build/LEVEL/stamps/``) lists the settings
 that the ORFS stage reads, the project's ``LEMHI_`` settings that its hooks
