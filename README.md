@@ -84,14 +84,15 @@ relay output, and the spare coverage of 18 top registers at the south edge (see 
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the counter unit bench and its self-test, the partition through global placement with its constraint and floorplan checks and the spare report with its self-test, the top through floorplan, `signoff run --early` at both levels, and checks that the floorplan check fails on broken settings and the bench's FIFO rate on a slowed collector |
-| `make signoff` | rebuilds both levels from RTL to GDS with their ECOs and signs them off (`channel_group`, `lemhi_roc`, then `--release` on the top), runs the scan-shift and four-state reset simulations of both levels, the counter unit bench and the wrap run with their self-tests, then flat timing, the clock report, the target checks, the worst paths, the spare report with its self-test, `make handoff` with its self-test, and the hand-off LEF pins of both levels against release 2.1's (hours; outside CI) |
+| `make ci` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants` at both levels, the counter unit bench and its self-test, the partition through global placement with its constraint and floorplan checks and the spare report with its self-test, the top through floorplan, `signoff run --early` at both levels, checks that the floorplan check fails on broken settings and the bench's FIFO rate on a slowed collector, and the GDS antenna check's self-test |
+| `make signoff` | rebuilds both levels from RTL to GDS with their ECOs and signs them off (`channel_group`, `lemhi_roc`, then `--release` on the top), runs the scan-shift and four-state reset simulations of both levels, the counter unit bench and the wrap run with their self-tests, then flat timing, the clock report, the target checks, the worst paths, the spare report with its self-test, the GDS antenna check with its self-test, `make handoff` with its self-test, and the hand-off LEF pins of both levels against release 2.1's (hours; outside CI) |
 | `make command-trace`, `command-trace-selftest` | the order in which the command unit takes commands from two ports, traced from internal signals in the bench as the sign-off builds it (build/command_trace/), and its run on a bench without its trace window |
 | `make handoff` | writes the hand-off views of the routed top to build/handoff/: GDS, LEF, Liberty per mode and corner, both levels' netlists and SPEF per corner, a self-contained SDC for each mode and the chain file, then checks them (`handoff-selftest` plants a bad input for each check) |
 | `make place-LEVEL`, `route-LEVEL`, `finish-LEVEL`, `eco-channel_group`, `eco-lemhi_roc`, `pictures` | one level through one flow stage or its ECO, from the saved database of the stage before; layout pictures of both levels |
 | `make spare-report`, `spare-selftest`, `spare-pictures` | the spare cells of both levels: counts, coverage of every register, clock path and chain of every spare flop, ties and supplies; the report on planted faults; pictures of the clusters |
 | `make counter-test`, `wrap-test` and their `-selftest` | the unit bench of the configuration counters (seconds) and the top bench's run across the HIT_WRITES wrap (about six minutes), and their runs on broken copies |
 | `make flat-timing`, `clock-report`, `check-targets`, `worst-paths`, `port-budgets` | the project's own timing, clock, target and worst-path reports on the built levels (part of `make signoff`) |
+| `make antenna-report`, `antenna-selftest` | the process antenna rule on the routed top's GDS, with the metal and gates inside the partitions, SRAMs and cells, each metal's nets formed as they stand when it is etched, so a driver or diode counts only from the metal that joins it; nets named from the top's database (build/antenna/); the check on four drawn cases (seconds) |
 | `make pins-compare`, `pins-selftest`, `pins-reference` | the hand-off LEF pins of both levels against another release's (`PINS_BEFORE`, by default release 2.1's in runs/pins-2.1/); the comparison on a clock pin 1 um taller; the writing of such a reference from a release's LEF files |
 
 Tools needed, as installed on the project's machines: the `signoff` command (the project's sign-off; it is run,
