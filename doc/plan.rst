@@ -837,6 +837,15 @@ it or adds a cell on that net. The north front-end outputs end on met2 with at
 most 30 um2 of side area not joined to their drivers, and the top's port
 buffers stand directly above them.
 
+An input pin on the south edge can carry such met3 too, joined to the
+partition's own gates or diodes only through met4, and a top cell on the same
+net then meets that metal in the GDS: in the first top built with the output
+buffers, a repair buffer on the net of ``u_group2``'s input ``cfg_wdata[6]``
+read 403 against 400 there and 316 in check_antennas. The top's ECO therefore
+gives each top cell input on the net of a partition met3 pin an antenna diode
+beside it, unless a diode of that net is within 10 um, and places and routes
+them with its other changes.
+
 The project's GDS antenna check (``make antenna-report``,
 ``scripts/antenna_gds.drc``) judges the routed top from its GDS, with the
 metal and gates inside the partitions, the SRAMs and the cells. For each layer

@@ -84,3 +84,57 @@ foreach port [get_ports {relay_tx[*] relay_rx_hold[*]}] {
   puts [format "eco: %s hold slack %.3f ns at ff, setup slack %.3f ns at ss" [get_full_name $port] {*}[relay_slack $port]]
 }
 puts "eco: $added delay cells at relay outputs"
+
+# cells on the nets of the partitions' met3 pins
+# A partition pin on the south edge can carry met3 inside the partition that
+# joins its own gates or driver only through met4, and a top cell on the same
+# net meets that metal in the GDS where check_antennas does not see it: in the
+# first routed top with the output buffers, a repair buffer on the net of
+# u_group2's input cfg_wdata[6] read 403 against 400 there, 316 in
+# check_antennas. Each top cell input on such a net gets an antenna diode
+# beside it, unless a diode of that net is within 10 um, so that the gate
+# never floats on met3 or above; the ECO places the diodes and routes their
+# nets again.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+set reach [ord::microns_to_dbu 10.0]
+set pin_diodes 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "channel_group"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    # An output's net to its buffer is kept from changes, with its own diode.
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} continue
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach box [$mpin getGeometry] { lappend layers [[$box getTechLayer] getName] }
+    }
+    if {[lsort -unique $layers] ne "met3"} continue
+    set gates {}
+    set diodes {}
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      set other_master [$other_inst getMaster]
+      if {[$other_master isBlock]} continue
+      if {[$other_master getType] eq "CORE_ANTENNACELL"} {
+        lappend diodes [$other_inst getLocation]
+      } elseif {[$other isInputSignal]} {
+        lappend gates $other_inst
+      }
+    }
+    foreach gate $gates {
+      lassign [$gate getLocation] x y
+      set covered 0
+      foreach place $diodes {
+        lassign $place diode_x diode_y
+        if {abs($diode_x - $x) + abs($diode_y - $y) <= $reach} { set covered 1; break }
+      }
+      if {$covered} continue
+      set diode [odb::dbInst_create $block $diode_master pin_net_diode_[incr pin_diodes]]
+      $diode setLocation [expr {$x + [[$gate getMaster] getWidth]}] $y
+      $diode setPlacementStatus PLACED
+      [$diode findITerm DIODE] connect $net
+      lappend diodes [$diode getLocation]
+    }
+  }
+}
+puts "eco: $pin_diodes diodes beside cells on the nets of partition met3 pins"
