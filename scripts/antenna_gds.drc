@@ -13,9 +13,11 @@
 #   klayout -b -r scripts/antenna_gds.drc -rd input=GDS -rd topcell=NAME -rd report=FILE [-rd threads=N]
 #
 # The report has one line for each layer ("layer met3: 2 nets over") and one
-# for each gate of a net over the limit ("over met3 ratio 787.1 limit 400.0
-# gate 0.126 diff 0.000 at x y"), then "complete". A report without its last
-# line comes from a run that did not finish.
+# for each gate shape of a net over the limit ("over met3 net 1 ratio 787.1
+# limit 400.0 gate 0.126 diff 0.000 at x y", the net numbered within its
+# layer), then "complete". A net is told apart by the extractor's cluster id
+# and its figures, so a net inside a cell that is placed several times counts
+# once. A report without its last line comes from a run that did not finish.
 
 raise "antenna_gds: input, topcell and report must be given" unless $input && $topcell && $report
 source($input, $topcell)
@@ -74,16 +76,17 @@ File.open($report, "w") do |out|
     next unless table
     measure = thickness ? "perimeter(m) * #{thickness}" : "area(m)"
     expression = "var d = area(s); var r = #{measure} / area; var l = #{table_expression(table)}; " \
-      "put('ratio', r); put('limit', l); put('gate', area); put('diff', d); skip(r <= l)"
+      "put('ratio', r); put('limit', l); put('gate', area); put('diff', d); put('net', net.cluster_id); skip(r <= l)"
     over = evaluate_nets(gate, { "m" => shapes, "s" => source_drain }, expression)
     lines = []
     nets = {}
     over.data.each do |polygon|
       values = polygon.properties
       box = polygon.bbox
-      nets[[values["ratio"], values["gate"], values["diff"]]] = true
-      lines << format("over %s ratio %.1f limit %.1f gate %.4f diff %.4f at %.3f %.3f",
-        name, values["ratio"], values["limit"], values["gate"], values["diff"],
+      key = [values["net"], values["ratio"], values["gate"], values["diff"]]
+      nets[key] = nets.fetch(key, nets.size + 1)
+      lines << format("over %s net %d ratio %.1f limit %.1f gate %.4f diff %.4f at %.3f %.3f",
+        name, nets[key], values["ratio"], values["limit"], values["gate"], values["diff"],
         box.center.x * dbu, box.center.y * dbu)
     end
     out.puts "layer #{name}: #{nets.size} nets over"

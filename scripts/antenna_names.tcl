@@ -1,8 +1,8 @@
 # Names the nets of a GDS antenna report (scripts/antenna_gds.drc) from the
 # level's database: each gate location is matched to the cell instance whose
 # outline holds it, and a net's gates are the report lines of one layer with
-# the same ratio, gate area and diffusion area. The net is the input net that
-# all of those instances share. A gate inside a macro is named by the macro
+# the same net number. The net is the input net that all of those instances
+# share. A gate inside a macro is named by the macro
 # instance and the point in the macro's own coordinates.
 #
 #   ANTENNA_DB=odb ANTENNA_REPORT=report ANTENNA_NAMES=out openroad -exit -no_init scripts/antenna_names.tcl
@@ -22,11 +22,11 @@ set layers 0
 set groups [dict create]
 foreach line [lrange $lines 1 end-1] {
   if {[regexp {^layer (\S+): (\d+) nets over$} $line -> layer count]} { incr layers; continue }
-  if {![regexp {^over (\S+) ratio (\S+) limit (\S+) gate (\S+) diff (\S+) at (\S+) (\S+)$} $line \
-          -> layer ratio limit gate diff x y]} {
+  if {![regexp {^over (\S+) net (\d+) ratio (\S+) limit (\S+) gate (\S+) diff (\S+) at (\S+) (\S+)$} $line \
+          -> layer net ratio limit gate diff x y]} {
     error "antenna names: cannot read \"$line\""
   }
-  dict lappend groups [list $layer $ratio $limit $gate $diff] [list $x $y]
+  dict lappend groups [list $layer $net $ratio $limit $gate $diff] [list $x $y]
 }
 if {$layers != 11} { error "antenna names: $layers layers in the report, not 11" }
 
@@ -52,7 +52,7 @@ proc holder {x y} {
 set out [open $::env(ANTENNA_NAMES) w]
 set count 0
 dict for {key points} $groups {
-  lassign $key layer ratio limit gate diff
+  lassign $key layer - ratio limit gate diff
   set names {}
   set shared ""
   set first 1
