@@ -826,12 +826,17 @@ flow gives its inputs. Inside the partition, an output's driver can join its
 met3 pin on the south edge only through met4, and the pin then carries met3
 that the abstract does not show: 27 of the partition's 59 outputs, with up to
 347 um2 of side area (``hit_data[37]``), against the 400 that one flop's D
-pin allows without a diode. On release 3.0's top, 11 such nets broke the rule
-in the GDS while check_antennas passed. Before global routing, the top
+pin allows without a diode. Each partition's ``scan_out[0]`` also carries 694
+um2 of met4 side area, joined to its driver, which the lockup latch's D pin
+alone cannot take either (4,366 against 2,778). In a rebuild of release 3.0's
+top, 11 nets broke the rule on met3 and those four on met4 in the GDS, while
+check_antennas passed (runs/release-3.1.rst). Before global routing, the top
 therefore puts a ``buf_4`` beside each south output of each partition that
 reaches a cell of the top, with an antenna diode beside it, so that the pin's
 met3 meets 0.2475 um2 of gate and 0.43 um2 of diffusion within a few um of
-the edge (a ratio of about 1,450 against 2,774). The buffer and the net to the
+the edge (a ratio of about 1,450 against 2,774 on ``hit_data[37]``'s met3,
+and 2,805 against about 2,950 on ``scan_out[0]``'s met4, the narrowest
+margin). The buffer and the net to the
 pin are marked do-not-touch, so that no repair sizes the buffer down, removes
 it or adds a cell on that net. The north front-end outputs end on met2 with at
 most 30 um2 of side area not joined to their drivers, and the top's port
