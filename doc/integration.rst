@@ -12,6 +12,21 @@ and by the flat timing and clock report of ``make flat-timing`` and ``make clock
 netlists with the sign-off's extracted parasitics of each corner.
 
 
+Release 3.1
+===========
+
+Release 3.1 is release 3.0 with the process antenna rule met in the GDS where the partitions' south pins carry
+met3 that the partition's abstract does not show. Each partition output on that edge that reaches a top cell
+drives only a ``buf_4`` beside its pin, with an antenna diode, and each top cell on the net of a partition input
+there has a diode beside it. The ports, pins, outline, macro places and power grid are release 3.0's, so a
+floorplan or pad ring built for release 3.0 takes release 3.1 as it is. The hand-off views are written again from
+release 3.1's database.
+
+Two outputs miss their budget in release 3.1's flat timing: ``relay_rx_hold[0]`` is valid 0.056 ns and
+``relay_rx_hold[3]`` 0.006 ns later at ss than the 6.2 ns after the mean clock that the relay budget gives, with
+their hold to the neighbour's -1.5 ns met by 0.097 ns at ff.
+
+
 Release 3.0
 ===========
 
@@ -232,8 +247,8 @@ receiver's clock arrives no more than 0.3 ns before the sender's, board skew and
 than its sender's, and since each link times signals both ways (``relay_tx`` one way, ``relay_rx_hold`` the other),
 the two chips' insertion delays must agree that closely. A receiver whose clock arrives 1.5 ns earlier sees the data
 7.4 ns plus flight time after its own mean clock. Setup slack at a chip's relay outputs and inputs widens the
-condition. Release 3.0's flat timing at ss leaves none at ``relay_rx_hold[0]`` (-0.036 ns, above) and 0.002 ns at
-``relay_rx_hold[3]``; its records do not give the slack of the relay inputs.
+condition. Release 3.1's flat timing at ss leaves none at ``relay_rx_hold[0]`` (-0.056 ns) or ``relay_rx_hold[3]``
+(-0.006 ns), see above; its records do not give the slack of the relay inputs.
 
 The block's own mean insertion delay moves from 1.675 ns at ff to 4.513 ns at ss, so the 1.3 ns spread holds only
 between chips of one tile that run at nearly the same process, voltage and temperature. In release 1.0 the

@@ -471,3 +471,38 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 217,056
      - `release 3.0 <release-3.0.rst>`_
+   * - release 3.0 rebuilt
+     - a2c180f
+     - lemhi_roc
+     - GDS and ECO, not signed off; GDS antenna check 15 nets over (11 met3, 4 met4)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `release 3.1 <release-3.1.rst>`_
+   * - release 3.1, first top
+     - 928a8c9
+     - lemhi_roc
+     - routed again from release 3.0's clock tree with 236 output buffers and diodes, GDS and ECO, not signed off;
+       GDS antenna check 1 net over (met3 403.2 against 400)
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - `release 3.1 <release-3.1.rst>`_
+   * - release 3.1
+     - b88f312 (the antenna check's net numbering from 8eb1068)
+     - lemhi_roc
+     - the first top's routing, ECO with 67 pin-net diodes, sign-off PASS, release PASS; GDS antenna check 0 nets
+       over
+     - +0.091
+     - 0.00
+     - +0.053
+     - 0
+     - 0
+     - 220,459
+     - `release 3.1 <release-3.1.rst>`_
