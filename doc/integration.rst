@@ -23,8 +23,8 @@ floorplan or pad ring built for release 3.0 takes release 3.1 as it is. The hand
 release 3.1's database.
 
 Two outputs miss their budget in release 3.1's flat timing: ``relay_rx_hold[0]`` is valid 0.056 ns and
-``relay_rx_hold[3]`` 0.006 ns later at ss than the 6.2 ns after the mean clock that the relay budget gives, with
-their hold to the neighbour's -1.5 ns met by 0.097 ns at ff.
+``relay_rx_hold[3]`` 0.006 ns later at ss than the 5.9 ns after the mean clock that the relay budget leaves (see
+"Relay link"), with their hold to the neighbour's -1.5 ns met by 0.097 ns at ff.
 
 
 Release 3.0
@@ -43,8 +43,8 @@ same port, or send the TRIG_CMD in a later frame: a command on the upstream port
 cycle as one on a downstream port is executed after it.
 
 One output misses its budget in release 3.0's flat timing: ``relay_rx_hold[0]`` is valid 0.036 ns later at ss
-than the 6.2 ns after the mean clock that the relay budget gives, with its hold to the neighbour's -1.5 ns met
-by 0.091 ns at ff.
+than the 5.9 ns after the mean clock that the relay budget leaves (see "Relay link"), with its hold to the
+neighbour's -1.5 ns met by 0.091 ns at ff.
 
 
 Release 2.1
