@@ -110,9 +110,9 @@ $(SRAM_VIEWS) &: build/$(TOP)/stamps/sram_views
 build/$(TOP)/stamps/partition_views: FORCE $(ECO_RESULTS)/6_final.odb
 	@$(STAMP) $@ --input $(filter-out FORCE,$^) flow/scripts/partition_views.tcl flow/scripts/lef_antenna.py
 
-$(MACRO_DIR)/$(PARTITION)_%.lib: build/$(TOP)/stamps/partition_views
+$(MACRO_DIR)/$(PARTITION)_%.lib $(MACRO_DIR)/$(PARTITION)_%.clock: build/$(TOP)/stamps/partition_views
 	mkdir -p $(@D)
-	VIEW_CORNER=$* VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(@D) openroad -exit -no_init -threads $(NUM_CORES) \
+	VIEW_CORNER=$* VIEW_DB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(@D) VIEW_CLOCK=$(@D)/$(PARTITION)_$*.clock openroad -exit -no_init -threads $(NUM_CORES) \
 		flow/scripts/partition_views.tcl > $(@D)/$(PARTITION)_$*.log 2>&1
 
 $(MACRO_DIR)/$(PARTITION).lef: $(MACRO_DIR)/$(PARTITION)_slow.lib
@@ -163,7 +163,7 @@ TOP_ECO = ECO_TOP_LAYER=met5 ECO_EDITS_TCL=flow/scripts/eco_lemhi_roc.tcl
 TOP_ECO_SCRIPTS = flow/scripts/eco.tcl flow/scripts/pin_holes.tcl flow/scripts/eco_lemhi_roc.tcl flow/scripts/extract_level.tcl constraints/$(TOP)/flow.sdc
 
 build/$(TOP)/stamps/eco: FORCE $(call results,$(TOP))/6_final.odb $(MACRO_DIR)/$(PARTITION)_slow.lib \
-		$(MACRO_DIR)/$(PARTITION)_fast.lib $(SRAM_LIBS)
+		$(MACRO_DIR)/$(PARTITION)_fast.lib $(MACRO_DIR)/$(PARTITION)_slow.clock $(SRAM_LIBS)
 	@$(call stage_stamp,$(TOP),build/$(TOP),,finish,$(TOP_ECO),$(TOP_ECO_SCRIPTS))
 
 $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: build/$(TOP)/stamps/eco
@@ -176,6 +176,7 @@ $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds &: build/$(TOP)/st
 		ECO_DB=$(call results,$(TOP))/6_final.odb ECO_DIR=$(TOP_ECO_RESULTS) LEMHI_SDC=constraints/$(TOP)/flow.sdc \
 		FLOW_HOME=$(FLOW_HOME) $(TOP_ECO) ECO_SLOW_LIBS="$(abspath $(MACRO_DIR)/$(PARTITION)_slow.lib $(SRAM_LIBS))" \
 		ECO_FAST_LIBS="$(abspath $(MACRO_DIR)/$(PARTITION)_fast.lib $(SRAM_LIBS))" \
+		ECO_PARTITION_CLOCK=$(abspath $(MACRO_DIR)/$(PARTITION)_slow.clock) \
 		openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/eco.tcl)
 	$(call orfs,$(TOP)) FLOW_VARIANT=eco do-6_report do-gds
 

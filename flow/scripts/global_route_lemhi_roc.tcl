@@ -39,9 +39,8 @@ puts "inserted $buffered buffers at partition input pins"
 # partition output buffers
 # Inside the partition an output's driver can join its met3 pin on the south
 # edge only through met4, and the pin then carries met3 that the abstract does
-# not show: up to 347 um2 of side area on hit_data[37] in release 3.0, which
-# one flop's D pin cannot take (ratio 2,750 against 400) and check_antennas
-# does not see. Each such output that reaches a cell of the top therefore
+# not show: up to 347 um2 of side area on hit_data[37], which one flop's D
+# pin cannot take (ratio 2,750 against 400) and check_antennas does not see. Each such output that reaches a cell of the top therefore
 # drives only a buf_4 beside its pin, with an antenna diode beside the buffer,
 # so the pin's met3 meets 0.2475 um2 of gate and 0.43 um2 of diffusion within
 # a few um of the edge (about 1,450 against 2,774). The buffer and the short

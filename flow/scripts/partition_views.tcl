@@ -38,6 +38,15 @@ if {[info exists ::env(VIEW_SDC)]} {
 set_propagated_clock [all_clocks]
 puts [format "clock insertion at %s: %.3f ns" $corner [mean_clock_arrival clk]]
 
+# The register count and their mean clock insertion, from which the top's ECO
+# reckons the mean clock over both levels that flat timing counts from
+if {[info exists ::env(VIEW_CLOCK)]} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set stream [open $::env(VIEW_CLOCK) w]
+  puts $stream [format "registers %d\ninsertion %.4f" [dict size $pins] [mean_clock_arrival clk]]
+  close $stream
+}
+
 write_timing_model -library_name channel_group_$corner -cell_name channel_group $::env(VIEW_DIR)/channel_group_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/channel_group_abstract.lef
