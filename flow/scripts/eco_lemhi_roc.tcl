@@ -132,8 +132,9 @@ proc relay_delay_cells {port} {
 # How well a port sits in its window: below the hold margin, by how much it
 # misses it less 10 ns, so that any change that meets hold ranks higher;
 # else the lesser of the hold margin's excess and a quarter of the setup
-# margin's, since the path's delay cells are about four times slower at ss
-# than at ff. The port thus sits in the middle of its window.
+# margin's. A delay cell on these paths is about three times slower at ss
+# than at ff, so the port sits in the middle of its window with setup given
+# a little more of it than hold.
 proc relay_score {port} {
   lassign [relay_slack $port] hold setup
   set hold_excess [expr {$hold - $::relay_hold_margin}]
