@@ -12,6 +12,20 @@ and by the flat timing and clock report of ``make flat-timing`` and ``make clock
 netlists with the sign-off's extracted parasitics of each corner.
 
 
+Release 3.2
+===========
+
+Release 3.2 is release 3.1 with the top's ECO run again on the same routed top, and with the delay on the eight
+relay output paths sized in it so that each output meets its window at the board with margin on both sides. The
+ports, pins, outline, macro places, power grid, clock tree and the routing before the ECO are release 3.1's, so a
+floorplan or pad ring built for release 3.1 takes release 3.2 as it is. The hand-off views are written again from
+release 3.2's database.
+
+No output misses its budget in release 3.2's flat timing. At ss the relay outputs are valid 0.277 to 0.439 ns
+before the 5.9 ns after the mean clock that the relay budget leaves (see "Relay link"), and at ff they hold to the
+neighbour's -1.5 ns by 0.156 to 0.206 ns.
+
+
 Release 3.1
 ===========
 
@@ -247,8 +261,8 @@ receiver's clock arrives no more than 0.3 ns before the sender's, board skew and
 than its sender's, and since each link times signals both ways (``relay_tx`` one way, ``relay_rx_hold`` the other),
 the two chips' insertion delays must agree that closely. A receiver whose clock arrives 1.5 ns earlier sees the data
 7.4 ns plus flight time after its own mean clock. Setup slack at a chip's relay outputs and inputs widens the
-condition. Release 3.1's flat timing at ss leaves none at ``relay_rx_hold[0]`` (-0.056 ns) or ``relay_rx_hold[3]``
-(-0.006 ns), see above; its records do not give the slack of the relay inputs.
+condition. Release 3.2's flat timing at ss leaves 0.277 to 0.439 ns at the relay outputs; its records do not give
+the slack of the relay inputs.
 
 The block's own mean insertion delay moves from 1.675 ns at ff to 4.513 ns at ss, so the 1.3 ns spread holds only
 between chips of one tile that run at nearly the same process, voltage and temperature. In release 1.0 the

@@ -828,9 +828,8 @@ that the abstract does not show: 27 of the partition's 59 outputs, with up to
 347 um2 of side area (``hit_data[37]``), against the 400 that one flop's D
 pin allows without a diode. Each partition's ``scan_out[0]`` also carries 694
 um2 of met4 side area, joined to its driver, which the lockup latch's D pin
-alone cannot take either (4,366 against 2,778). In a rebuild of release 3.0's
-top, 11 nets broke the rule on met3 and those four on met4 in the GDS, while
-check_antennas passed (runs/release-3.1.rst). Before global routing, the top
+alone cannot take either (4,366 against 2,778). check_antennas passes such
+nets, and only the GDS shows them over the rule. Before global routing, the top
 therefore puts a ``buf_4`` beside each south output of each partition that
 reaches a cell of the top, with an antenna diode beside it, so that the pin's
 met3 meets 0.2475 um2 of gate and 0.43 um2 of diffusion within a few um of
@@ -844,10 +843,8 @@ buffers stand directly above them.
 
 An input pin on the south edge can carry such met3 too, joined to the
 partition's own gates or diodes only through met4, and a top cell on the same
-net then meets that metal in the GDS: in the first top built with the output
-buffers, a repair buffer on the net of ``u_group2``'s input ``cfg_wdata[6]``
-read 403 against 400 there and 316 in check_antennas. The top's ECO therefore
-gives each top cell input on the net of a partition met3 pin an antenna diode
+net then meets that metal in the GDS, where check_antennas does not see it.
+The top's ECO therefore gives each top cell input on the net of a partition met3 pin an antenna diode
 beside it, unless a diode of that net is within 10 um, and places and routes
 them with its other changes.
 
@@ -860,6 +857,28 @@ from the metal that joins it, and sets each metal's side area and each cut's
 area against the gate area of its net, with the technology LEF's tables at the
 net's diffusion area. ``make antenna-selftest`` runs it on four drawn cases,
 and CI runs that.
+
+The relay outputs have a window at the board: they may change no earlier than
+1.5 ns after the block's mean clock at ff, and must be valid 12.5 - 6.2 - 0.4 =
+5.9 ns after it at ss. Hold repair meets the first with delay cells, which are
+about three times slower at ss than at ff (2.7 for a ``clkdlybuf4s50_1``, 3.3
+for a ``dlygate4sd3_1`` on these paths), so the second holds only with cells
+chosen for that window. The top's ECO (``flow/scripts/eco_lemhi_roc.tcl``,
+relay output window) therefore resizes every delay cell that hold repair and
+the tree step left on each of the eight paths, one or two at a time, among 16
+delay and buffer masters, until the port sits in the middle of its window:
+hold with 0.05 ns of margin at ff as the top's sign-off reads it, and setup
+with 0.1 ns of margin at ss as flat timing reads it. It adds a delay cell
+beside the port only while hold is short. Flat timing, which accepts the work,
+counts from the mean clock over every register of the block, while the ECO's
+session sees only the top's registers, since the partition views hide theirs,
+and the partitions' registers are clocked earlier than the top's. The ECO
+reckons that mean from the top's clock sinks, the arrival at each partition's
+clock pin and the partition's register count and mean insertion, which the
+partition's slow view session writes (``channel_group_slow.clock``), and reads
+each relay output's setup shifted by that mean's distance from its own
+reference pin. The 0.1 ns covers the estimate and the wires of cells that the
+step changes and that are not routed yet.
 
 ``make`` reruns a stage, an ECO or a set of views only when the content of its
 inputs changes. A stage's stamp (in ``build/LEVEL/stamps/``) lists the settings
