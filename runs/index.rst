@@ -506,3 +506,26 @@ numbered in one series; the top's runs 1 to 6 are summed up in its record. Sign-
      - 0
      - 220,459
      - `release 3.1 <release-3.1.rst>`_
+   * - release 3.2
+     - 4bb578e
+     - channel_group
+     - GDS, ECO, sign-off PASS; the ECO database equals release 3.1's byte for byte
+     - +0.139
+     - 0.00
+     - +0.058
+     - 0
+     - 0
+     - 251,300
+     - `release 3.2 <release-3.2.rst>`_
+   * - release 3.2
+     - 4bb578e
+     - lemhi_roc
+     - release 3.1's routing, ECO with the relay output paths sized to their window (69 delay cell changes),
+       sign-off PASS, release PASS; flat timing passes; GDS antenna check 0 nets over
+     - +0.422
+     - 0.00
+     - +0.054
+     - 0
+     - 0
+     - 220,436
+     - `release 3.2 <release-3.2.rst>`_

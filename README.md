@@ -9,21 +9,26 @@ configuration. It is built in sky130hd at 80 MHz as two levels: four copies of t
 
 <img src="runs/lemhi_roc_routed.png" width="600" alt="lemhi_roc routed, metal layers only, partitions along the north edge, SRAMs along the south">
 
-The picture shows the routed top of release 3.1, metal layers only. runs/ also holds the partition's picture, the
+The picture shows the routed top of release 3.2, metal layers only. runs/ also holds the partition's picture, the
 spare clusters of both levels and the pictures of earlier releases.
 
-**Release 3.1, sign-off from one `make -j2 signoff SIGNOFF_ARGS=--record` on a build/ folder whose stages were
-built on the same machine from an empty folder (runs/release-3.1.rst): SIGNOFF PASS for `channel_group` and `lemhi_roc`, and `signoff run
---release` PASS on `lemhi_roc`. Release 3.1 is not signed off: two of the project's own checks fail, flat timing and
-the top's spare report, as in release 3.0, and both stand in signoff/pending.** Release 3.1 is release 3.0 with the process antenna rule met in the GDS at the partitions' south
-pins, where the partition's outputs join their drivers only through met4 and carry up to 347 um2 of met3 side area
-that the abstract does not show. OpenROAD's antenna check and the sign-off's antenna check pass release 3.0's top, but the
-project's GDS antenna check (`make antenna-report`), which counts the metal and gates inside the macros and a
-driver or diode only from the metal that joins it, finds 15 nets over the rule in a rebuild of it (11 on met3, at
-receive-queue flops and scan lockup latches, and each partition's `scan_out[0]` on met4). Release 3.1's top drives each such output
-into a `buf_4` with a diode beside its pin, and its ECO puts a diode beside each top cell on the net of a partition
-input on that edge; the check finds 0 nets over. The RTL, the partition, the pins and the floorplan are release
-3.0's.
+**Release 3.2, sign-off from one `make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 4bb578e with
+an empty build/ folder (runs/release-3.2.rst): SIGNOFF PASS for `channel_group` and `lemhi_roc`, and `signoff run
+--release` PASS on `lemhi_roc`. Release 3.2 is not signed off: one of the project's own checks fails, the top's
+spare report, as in releases 3.0 and 3.1, and it stands in signoff/pending.** Release 3.2 is release 3.1's layout
+with the delay on the eight relay output paths sized again by the top's ECO. Each output now sits in the middle of
+its window at the board: flat setup at ss is +0.277 to +0.439 ns and flat hold at ff +0.156 to +0.206 ns at the eight
+outputs (release 3.1: down to -0.056 ns and +0.097 ns). The ECO judges their setup against the mean clock over
+every register of the block, as flat timing does, which lies 0.164 ns before the mean over the top's registers
+that its own timing counts from. The RTL, constraints, partition, pins, floorplan, clock tree and routing before the ECO
+are release 3.1's.
+
+Release 3.1 meets the process antenna rule in the GDS at the partitions' south pins. There the partition's outputs
+join their drivers only through met4 and carry up to 347 um2 of met3 side area that the partition's abstract does
+not show, so neither OpenROAD's antenna check nor the sign-off's sees it. The top drives each such output into a
+`buf_4` with a diode beside its pin, and its ECO puts a diode beside each top cell on the net of a partition input
+on that edge. The project's GDS antenna check (`make antenna-report`), which counts the metal and gates inside the
+macros and a driver or diode only from the metal that joins it, finds 0 nets over the rule.
 
 Release 3.0 is a new base with release 2.1's function. The command trigger TRIG_CMD (0x09), which release 2.1 made
 in metal only from spare gates, is now in the RTL, the model, the bench and the interface specification, and both
@@ -33,14 +38,15 @@ cycle from which a command competes for the command unit on each port and that r
 competing in one cycle, and the bench checks a group or channel write against a TRIG_CMD from another port. The
 partition's free and gated clock trees are balanced again: slew repair widens a tree level instead of adding one.
 
-Release 3.1's release run was one `make -j2 signoff SIGNOFF_ARGS=--record` at commit b88f312, on a build/ folder whose
-stages had been built on the same machine from an empty folder (release 3.0's flow up to the clock tree, then routing and the
-ECO at the commits that changed them); every stage was up to date, so the run signed off, simulated and checked.
+Release 3.2's release run was one `make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone of commit 4bb578e
+with an empty build/ folder, NUM_CORES=6 and the specification's locked limits beside it, every step in that run.
 It gave SIGNOFF PASS for `channel_group` (28 checks) and `lemhi_roc` (31), and `signoff run --release` PASS on
-`lemhi_roc` (32 checks, the record check comparing 19 figures). Flat timing fails setup at ss on `relay_rx_hold[0]`
-(-0.056 ns) and `relay_rx_hold[3]` (-0.006 ns), and the top's spare report on the same 18 south-edge registers as in
-release 3.0. The GDS antenna check, run alone on the same GDS after the run's own step was broken by a clashing
-separate run, finds 0 nets over; the hand-off passed.
+`lemhi_roc` (32 checks, the record check comparing 19 figures). Flat timing passes in both modes at three corners
+(setup +0.139 ns at ss, hold +0.054 ns at ff, no failing end of 62,520), the GDS antenna check finds 0 nets over,
+and the simulations, the clock report, the target checks, the worst paths, the hand-off with its self-test and the
+pins against release 2.1's pass. The top's spare report fails on the same 18 south-edge registers as before, so
+`make signoff` ended with status 2. The later commits change only
+documents, run records, the pending list and one comment of the top ECO's script.
 
 Release 3.0's release run was one `make -j2 signoff SIGNOFF_ARGS=--record` in a clean clone with an empty build/ folder and
 the specification's locked limits beside it. It started at commit 56617e6 and was moved to commit a88a02b, which
@@ -53,34 +59,35 @@ within 600 um. Every other own check passed, the hand-off and its self-test incl
 both levels equal release 2.1's. The partition's skew at ss is 0.252 ns (aim 0.30 ns; release 2.1 0.440 ns) and
 its hold buffers are 0.71% of its cell area (aim 1.0%; release 2.1 2.00%).
 
-Earlier releases are rebuilt from their own commits: release 2.1 (TRIG_CMD by metal-only ECO on release 2.0) with
-`make signoff` at commit f7eca95, release 2.0 at 528fade, release 1.1 (HIT_WRITES wrap by ECO on release 1.0) at
+Earlier releases are rebuilt from their own commits: release 3.1 (the antenna mend, with the relay outputs
+sized in the ECO's own timing) with `make signoff` at commit b88f312, release 3.0 at a2c180f, release 2.1
+(TRIG_CMD by metal-only ECO on release 2.0) with `make signoff` at commit f7eca95, release 2.0 at 528fade, release 1.1 (HIT_WRITES wrap by ECO on release 1.0) at
 b0e4fc5, and release 1.0 (saturating HIT_WRITES) at c97a221.
 
 ## Targets and results
 
-Every figure comes from the release 3.1 run (runs/release-3.1.rst). The last column names the report: "release" is
+Every figure comes from the release 3.2 run (runs/release-3.2.rst). The last column names the report: "release" is
 `signoff run` or the target checks, "flat" the project's flat timing and clock report on both levels' netlists with
 the sign-off's extracted parasitics, "own" one of the project's other checks. SRAM paths rest on the kit's
-typical-only Liberty and are estimates. Two rows are missed, both in the project's own checks: flat setup at two
-relay outputs, and the spare coverage of 18 top registers at the south edge (see Open items).
+typical-only Liberty and are estimates. One row is missed, in the project's own checks: the spare coverage of 18
+top registers at the south edge (see Open items).
 
 | target | required | result | source |
 |---|---|---|---|
-| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.139 ns, top +0.091 ns; flat -0.056 ns at `relay_rx_hold[0]` and -0.006 ns at `relay_rx_hold[3]`, the two failing ends of 62,520 | release, flat |
-| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | partition +0.058 ns, top +0.053 ns, flat +0.053 ns (ff) | release |
-| modes | func 12.5 ns, shift 50 ns | both pass at three corners in sign-off; flat passes in shift and fails setup in func at ss (above) | release, flat |
-| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.092 ns at ff on the worst of 64 inputs (afe_comp[1] of `u_group0`), SAR loop setup +1.478 ns at ss | flat |
+| clock, setup at ss_100C_1v60, 5% OCV, 0.4 ns uncertainty | slack >= 0 at 12.5 ns | partition +0.139 ns, top +0.422 ns, flat +0.139 ns, no failing end of 62,520 | release, flat |
+| hold at ss, tt and ff, 50 ps uncertainty | slack >= 0 | partition +0.058 ns, top +0.054 ns, flat +0.054 ns (ff) | release |
+| modes | func 12.5 ns, shift 50 ns | both pass at three corners in sign-off and in flat timing | release, flat |
+| front-end comparator | afe_comp 0 to 4.4 ns from the mean arrival | flat hold +0.091 ns at ff on the worst of 64 inputs (afe_comp[1] of `u_group0`), SAR loop setup +1.476 ns at ss | flat |
 | clock-tree transition | <= 0.5 ns at every pin of the tree, every corner and mode | 0.369 ns at ss, 0.238 ns at tt, 0.171 ns at ff (the top's core register tree), both modes | flat, release |
 | insertion inside a partition | <= 3.5 ns | 2.465 ns at most, ss | flat |
-| insertion from the block pin | <= 6.0 ns | 5.076 ns at most, ss | flat |
+| insertion from the block pin | <= 6.0 ns | 5.069 ns at most, ss | flat |
 | skew inside a partition | <= 0.6 ns; aim 0.30 ns at ss | 0.252 ns ss, 0.087 ns ff (release 2.1: 0.440 and 0.164) | flat, release |
-| skew across the block, SRAM clock pins included | <= 0.8 ns | 0.696 ns ss, 0.252 ns ff | flat |
-| clock-pin slew | <= 150 ps at tt | 104 ps at a register, SRAM clock pins under it; sign-off's clocks check passes | flat, release |
+| skew across the block, SRAM clock pins included | <= 0.8 ns | 0.690 ns ss, 0.249 ns ff | flat |
+| clock-pin slew | <= 150 ps at tt | 105 ps at a register, SRAM clock pins under it; sign-off's clocks check passes | flat, release |
 | DAC register to afe_dac pin | 1.5 ns | 1.432 ns worst channel, ss | flat |
-| relay outputs | 6.2 ns, minimum -1.5 ns from the mean | flat hold +0.097 ns at ff; flat setup -0.056 ns at ss on `relay_rx_hold[0]` and -0.006 ns on `relay_rx_hold[3]` (top sign-off +0.091 ns) | flat, release |
+| relay outputs | 6.2 ns, minimum -1.5 ns from the mean | flat setup at ss +0.277 to +0.439 ns, flat hold at ff +0.156 to +0.206 ns over the eight outputs | flat, release |
 | SRAM input slew and load | 1.5 ns and the cells' limits | pass at every corner | release |
-| hold buffers | < 8% of cell area; partition aim 1.0% | partition 0.71% (release 2.1: 2.00%), top 0.49% | release |
+| hold buffers | < 8% of cell area; partition aim 1.0% | partition 0.71% (release 2.1: 2.00%), top 0.52% | release |
 | partition utilization at the start, shape | 50%, roughly square | 49.92%, 665.6 x 666.4 um | release |
 | channels between partitions | <= 30 um | 29.9 um | release |
 | block aspect | about 2:1, long edge north | 3,093.0 x 1,661.1 um, 1.86:1 | release |
@@ -90,7 +97,7 @@ relay outputs, and the spare coverage of 18 top registers at the south edge (see
 | one group loaded | 1 hit a cycle | bench_group_hits_per_cycle 1.000, on a partition's hit_valid | release |
 | mutants | 26 of 30, 14 of 20 control | 30/30 and 20/20 at both levels | release |
 | coverage | 90% lines and branches | top 99.7/99.2%, partition 100/100% | release |
-| DRC, LVS, antennas | clean | clean at both levels; the GDS antenna check, with the macros' metal and gates, 0 nets over on li1 to met5 (15 in a rebuild of release 3.0) | release, own |
+| DRC, LVS, antennas | clean | clean at both levels; the GDS antenna check, with the macros' metal and gates, 0 nets over on li1 to met5 | release, own |
 | scan | every flop in a chain | 26,247 flops (174 of them spares) in 8 chains, shifted in simulation | own |
 | HIT_WRITES | counts modulo 2^16, error counters saturate | 0xFFD9 then 0x0029 across the wrap in mid-traffic, RX_ERR held at 0xFFFF, in the wrap run | own |
 | spare coverage | 40 spare gates within 300 um and 90 within 600 um of every register | partition 40 and 160 at the least over 5,628 registers; top 40 within 300 um everywhere, but 18 registers at the south edge have 60 to 80 within 600 um (missed) | own |
@@ -144,28 +151,25 @@ earliest date and keeps the results found, so a stage is forced by deleting its 
 
 ## Open items
 
-Release 3.1 is not signed off while the first two items fail. Both levels give SIGNOFF PASS, but the design counts
-as signed off only when the project's own checks pass as well, and these two are the project's own. They stand in
-signoff/pending as `flat_timing` and `spare_report`, with the release run's figures.
+Release 3.2 is not signed off while the first item fails. Both levels give SIGNOFF PASS, but the design counts as
+signed off only when the project's own checks pass as well, and this one is the project's own. It stands in
+signoff/pending as `spare_report`, with the release run's figures.
 
-- Flat setup at ss misses by 0.056 ns on `relay_rx_hold[0]` and by 0.006 ns on `relay_rx_hold[3]`, the two failing
-  ends of 62,520, against the locked 6.2 ns output budget from the mean clock (release 3.0: 0.036 ns on
-  `relay_rx_hold[0]` alone). Global route's setup repair had taken the path's hold delay out, so the
-  top's ECO adds delay cells at a relay output that hold repair leaves short. It judged the added `dlygate4sd3_1`
-  against 0.1 ns of setup on its own parasitics and reference (+0.159 ns in release 3.1), and the top's sign-off
-  reads +0.091 ns, but flat timing, whose reference is the mean over every register of the block, reads -0.056 ns. A smaller delay
-  cell or a larger setup margin in that step is the fix; it has not been run.
 - The spare report fails at the top: 18 registers at the south edge (the chip ID register, the relay hold flops
   and the external trigger's first synchronizer stage, at y = 37 to 72 um between x = 1,491 and 1,596 um) have 40
   spare gates within 300 um but only 60 to 80 within 600 um, under the 90 of the rule. The spares are placed by the
   same rule as before; since release 3.0 these registers sit beside their pins at the south edge, where the cluster
   grid has its lowest row at y = 157 um. The top's spare self-test could not run, because it starts from a clean
   report; the partition's passed.
-- The partition's south pins still carry met3 that joins their drivers or gates only through met4 (up to 347 um2
-  of side area), and its abstract carries no antenna values for it, so check_antennas at a level above cannot see
-  it. The top mends it with its output buffers and pin-net diodes, and only the GDS antenna check judges the result.
-  The narrowest margin is reckoned, not measured: about 2,805 against 2,950 on each `scan_out[0]`'s met4 at its
+- The partition's south pins carry met3 that joins their drivers or gates only through met4 (up to 347 um2 of side
+  area), and its abstract carries no antenna values for it, so check_antennas at a level above cannot see it. The
+  top mends it with its output buffers and pin-net diodes, and only the GDS antenna check judges the result. The
+  narrowest margin is reckoned, not measured: about 2,805 against 2,950 on each `scan_out[0]`'s met4 at its
   buffer. The GDS antenna check runs on the top's GDS only, which holds the partitions' own nets whole.
+- The top ECO's relay step reads setup before it routes the nets of the cells that it resizes, and read up to
+  0.145 ns more than flat timing did after routing (`relay_tx[2]`: +0.422 against +0.277 ns), beyond its 0.1 ns
+  margin; centring each output in its window left room for that here. The tree step still sizes its delay cells
+  at the relay outputs in its own timing, before the ECO resizes them.
 - The top carries 5.33% of its cells as spares, not the plan's 3% (plan, section Spare cells).
 - Three of the top's eight scan chains end on a spare flop, whose reset is tied off, so those scan outputs are
   known one clock after reset rather than at reset.
