@@ -121,8 +121,8 @@ release 3.0 top and on release 3.1's top reproduce their release runs' figures a
 
 The ECO's own readings before routing were hold +0.113 to +0.137 ns and setup as flat +0.351 to +0.426 ns. After
 routing, flat setup came out up to 0.145 ns lower than that reading (``relay_tx[2]``, +0.422 against +0.277), more
-than the 0.1 ns margin allows for: resized cells drive long wires of the path (about 270 um each from the port
-buffer to the port) that the ECO routes again, while its reading used the wires as they were.
+than the 0.1 ns margin allows for. On ``relay_tx[2]`` resized cells drive two wires of about 270 um each between the
+port buffer and the port, which the ECO routes again, while its reading used the wires as they were.
 
 The run
 -------
