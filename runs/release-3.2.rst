@@ -199,6 +199,21 @@ and GDS antenna check of the mended top ran beside it, gave the same figures.
      - HANDOFF PASS on the release top, HANDOFF SELFTEST PASS; PINS PASS, 0 differences against release 2.1's LEF
        pins at both levels, and the comparison's self-test passed
 
+Rebuild at 225ee89
+------------------
+
+The same ``make -j2 signoff SIGNOFF_ARGS=--record`` was run again in a clean clone of commit 225ee89, whose files
+differ from 4bb578e's in documents, run records and one comment of the top ECO's script, with an empty build/
+folder and NUM_CORES=6 on another machine of the same kind, from 02:58 to 08:27 on 2026-12-28. Where compared, it gave the
+figures above: SIGNOFF PASS for ``channel_group`` (28 checks) and ``lemhi_roc`` (31), runs/signoff.csv unchanged
+by the record, the ECO's relay lines, its mean clock (4.498 ns over both levels, 4.663 ns at the reference pin)
+and its counts (69 delay cells changed, 67 diodes, 109 cells, 106 nets, antenna rounds 7, 4, 1, 1, 0) as in the
+release run, FLAT TIMING PASS (setup +0.139 ns at ss, relay hold +0.156 ns at ff on ``relay_rx_hold[3]``), the
+clock report, targets and worst paths passing, the GDS antenna check at 0 nets over, and ``signoff run --release``
+PASS with 32 checks. The top's spare report failed on the same 18 registers.
+The hand-off and its self-test passed, and the pins of both levels showed 0 differences against release 2.1's.
+``make`` ended with status 2, from the top's spare report and its self-test, which stops on that report.
+
 What failed or went unchecked
 -----------------------------
 
